@@ -1,0 +1,122 @@
+=========================
+Urtica-REN design review
+=========================
+
+The plan was reviewed against the requirements alone, three ways (ordinary operation, limits, errors and mode
+changes, and budgets), by working concrete cases through it, and each finding below was shown with a failing case.
+The plan was then fixed, and the fixes are part of the specification. A result reads "planned" until the run that
+covers the finding has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 29 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - O1
+     - ``dispatch_ready`` drops for one cycle behind a plain registered pin stage. The group on the pins is
+       overwritten and its tags never return, and holding it instead makes the compared streams differ.
+     - high
+     - Two-entry pin stage advanced on the live pin, R3 popped on a registered ready, a pin stage per copy, and
+       the compare taken after both pin stages.
+     - Bench backpressure (random and single-cycle ready drops in mid-stream, every group delivered once, no
+       flush)
+     - planned
+   * - O2
+     - A group loaded into the pin stage in the mispredict cycle r is taken at r+1, and its tags are given out
+       again after the head rewinds.
+     - high
+     - A live mispredict on the resolve pins clears the held and incoming groups, in both pin stages.
+     - Bench mispredict (``dispatch_ready`` low at r and high at r+1, with the tag-ownership check)
+     - planned
+   * - O3
+     - An 8-tag head buffer after a group with three destinations of a class has no room for a row, and groups with
+       four destinations then pass every other cycle.
+     - medium
+     - Rows of 6 tags, a 12-tag head buffer, and the row read decided with the cycle's pop count.
+     - Bench workload (groups with three and four destinations of one class, rate 100%)
+     - planned
+   * - O4
+     - With a branch in lane 1, a head saved after the group leaks the tags of lanes 2 and 3, and one saved before
+       it hands out lane 0's live tag twice.
+     - high
+     - Each checkpoint saves each class's head at the branch lane.
+     - Bench mispredict (branches in every lane with writes on both sides, every tag mapped, free or in flight
+       exactly once)
+     - planned
+   * - L1
+     - A mispredict at m+1 reaches the checker after the rebuild and loads a checkpoint over the rebuilt map, so
+       the copies leave recovery different.
+     - high
+     - Resolves and decode transfers dropped from m at T0 and in both delay stages, stream from m+5, and the stream
+       aborts any restore.
+     - Bench recovery (a mismatch with resolves at m-1, m and m+1, one with a checkpoint parity error)
+     - planned
+   * - L2
+     - An upset in the main retirement map after the source was chosen is streamed into both copies, which then
+       agree on a wrong mapping.
+     - high
+     - Both copies stream, each entry is picked by its parity, only an entry bad in both is uncorrectable, and
+       parity is checked again on arrival.
+     - Bench parity (injected retirement-map errors in the main copy, in the checker, and in one entry of both)
+     - planned
+   * - L3
+     - A wrong-path group is offered in the cycle after a mispredict (O2 seen from the interface rule).
+     - high
+     - As O2.
+     - Bench mispredict, as for O2
+     - planned
+   * - L4
+     - A core reset while an acknowledge crosses to ``reg_clk`` gives a one-cycle ``reg_ack`` with reset data or a
+       torn word.
+     - medium
+     - The core side's acknowledge and read data clear only once the synchronized request is low, and a request
+       during core reset waits.
+     - Bench resets and regport (a core reset at each cycle after an acknowledge, and an access in the first
+       cycle after each reset)
+     - planned
+   * - L5
+     - An injection written right after reset or a recovery lands in a masked idle cycle and is never seen, so a
+       start-up self-test fails.
+     - medium
+     - The mask ends two cycles after ``decode_ready`` rises, and an injection waits while the compare is masked,
+       shown pending in ``STATUS``.
+     - Bench lockstep (an injection right after reset and after a recovery with decode idle, counted once in
+       ``MISMATCH_COUNT``)
+     - planned
+   * - B1
+     - Ten checkpoint macros with pin channels need about 142 um in one row against a 92 um fence.
+     - high
+     - Two rows of five along each fence's north edge, about 66 x 31 um, pins facing channels of at least 6 um.
+     - Floorplan check (macros in their fence, legal, pin channels) and global route at the macro channels
+     - planned
+   * - B2
+     - With the copies as hard partitions, about 445 nets cross the south strip east of the centre against about
+       355 tracks.
+     - high
+     - Flat block with fenced regions, XORs beside the checker's outputs, pins ordered with dispatch under
+       ``u_main`` and the inputs at the centre.
+     - Global route with no overflow on the trial placement
+     - planned
+   * - B3
+     - Partitions holding 90% of the content in 80% of the area run near 49% for 43% over the die.
+     - medium
+     - The flat floorplan gives the partitions' channels to the fences, at about 46% with the die at 43%.
+     - Utilization script, per fence and over the die
+     - planned
+   * - B4
+     - A 50 ps SRAM clock offset at SS is about 28 ps at FF, which leaves 0 to 5 ps of hold after derates.
+     - medium
+     - Offset of at least 60 ps at FF (about 100 ps at SS), checked at both corners, and the rest fixed with delay
+       cells.
+     - Hold at SS and FF on every macro input after the clock tree
+     - planned
+
+The review also worked through the in-group dependency check, two retiring lanes on one register, checkpoint
+release, the input queue, the two-cycle input delay, the port count against the south edge (444 pins on 192 um),
+the port budgets at both corners, the allocation loop (about 650 ps of about 1,170 ps) and the restore bound (r+4
+against r+5), and found them holding.

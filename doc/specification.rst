@@ -1,0 +1,619 @@
+=========================
+Urtica-REN specification
+=========================
+
+Urtica-REN is the register rename unit of an out-of-order core. Every cycle it takes one group of up to four
+micro-ops from decode, renames their sources and destinations onto 7-bit physical tags (128 per class, one class
+for the 32 integer and one for the 32 FP registers) and hands the group to dispatch. For ASIL-D the block holds two
+identical renamers. The checker runs two cycles behind the main copy on the same inputs, a compare unit checks
+their outputs every cycle, and a divergence flushes the core's pipeline and rebuilds both copies from their
+retirement maps. The block is built on ASAP7 for 800 MHz at SS (0.63 V, 100 C).
+
+The ports, the protocol and the registers are specified in the interface specification. Every figure in this
+document is an estimate, worked out from the arithmetic shown or from the kit's views, and measured results are
+added with the run that produced them.
+
+Level and regions
+=================
+
+The block is implemented flat as one sign-off level, ``urtica_ren``. The two copies stay as hierarchy in the
+netlist and are placed in fenced regions, so every net can still route over a fence. This matters for the buses
+that fan out from the south edge to both copies and for the compare buses that span the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 34 16 20
+
+   * - Instance
+     - Module
+     - Region
+     - Cells (estimate)
+     - Macros
+   * - ``u_main``
+     - ``urn_renamer``
+     - west fence
+     - 21,500
+     - 10 ``fakeram_32x46``, 2 ``fakeregfile_32x46``
+   * - ``u_checker``
+     - ``urn_renamer``
+     - east fence
+     - 21,500
+     - the same
+   * - top logic
+     - ``urtica_ren``
+     - south strip and centre channel
+     - 5,000
+     - none
+
+The base revision has about 48,000 cells and 24 macros. The final revision adds integer move elimination inside
+the allocation loop of each copy (about 4,000 cells) and is built from an RTL patch with the same outline, fences,
+pins and macro placement. Buffers that repair and clock-tree synthesis add to a copy's nets join that copy's fence
+before each legalization.
+
+``NUM_CHECKPOINTS`` sets the checkpoint count. The accepted range is 24 to 32 and the design uses 32. Checkpoint
+IDs are 5 bits wide at every setting.
+
+Rename model
+============
+
+The model follows Pipelined and Out-of-Order Execution (the passages on register renaming in the Tomasulo
+algorithm and on state snapshots) and Séquencement et exécution, section on superscalar pipelines (the MIPS R10000
+decode and rename stage). The physical register file is merged, so an architectural register and its renamed
+copies share one tag space per class, and no separate commit copy of the data exists.
+
+Each copy holds four structures.
+
+* The speculative map holds the current tag of each of the 64 architectural registers (448 bits of flops). A group
+  reads it through 12 read ports and writes up to four entries.
+* Each class has a free list, a circular FIFO of tags. Renaming pops new tags at the head and retiring pushes old
+  tags at the tail.
+* A checkpoint is a copy of the speculative map after a branch, plus the two free-list heads at that point. A
+  mispredict restores both and so returns every tag allocated after the branch to its free list.
+* The retirement map holds the committed tag of each architectural register. A retiring op replaces its
+  register's entry and frees the tag it replaces.
+
+A destination always gets a new tag, integer register 0 included. Sources take the tag of the youngest earlier
+lane of the same group that writes the same register, otherwise the speculative map entry. The exact behaviour at
+the ports (tag order, checkpoint IDs, what a mispredict discards) is given in the interface specification,
+section Rename behaviour, and the reference model in the testbench implements it.
+
+Per class, the 128 tags are always split between three sets: the 32 tags in the retirement map, the tags
+allocated to ops that have not retired, and the free tags (on the list, or freed and on their way to the tail).
+This split bounds the free-list size in section Free list.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Stage
+     - Where
+     - Work
+   * - T0
+     - top
+     - I/O flops capture decode, retire, resolve and ``dispatch_ready`` every cycle. T0 feeds ``u_main`` and the
+       checker's two-stage delay line.
+   * - R1
+     - copy
+     - Input queue of decode groups, 4 entries. The in-group dependency check and the per-class destination
+       counts are computed as a group is written and kept with it.
+   * - R2
+     - copy
+     - Rename: 12 map reads, in-group selects, free-list pop of up to four tags per class, checkpoint allocation,
+       map write. The next group reads the map that this one wrote.
+   * - R3
+     - copy
+     - Output queue, 2 entries, popped on ``out_ready``. The checkpoint staging register is written into the ten
+       macros.
+   * - T4
+     - top
+     - Dispatch pin stage, 2 entries, advanced on the live ``dispatch_ready`` pin and cleared by a live mispredict
+       on the resolve pins. The checker has its own pin stage on the delayed inputs.
+
+A group taken at the decode pins in cycle t is in T0 at the end of t, written into R1 at the end of t+1, renamed
+in t+2, held in R3 in t+3, loaded into T4 at the end of t+3 and valid at the dispatch pins in t+4. The decode to
+dispatch latency is therefore 4 cycles, and a group reaches the pins 2 cycles after it is renamed.
+
+R2 renames a group only when each class's head buffer holds at least the group's destinations of that class, a
+checkpoint is free if the group has a branch, and R3 has room. Otherwise the group waits in R1.
+
+The allocation loop (map flops, read muxes, bypass from the previous group, in-group selects, pop from the
+head buffer flops, map write) closes in one cycle. It must keep at least 100 ps of setup margin at SS in the base
+revision, because the final revision adds a second forwarding level on the same path. The estimate is about
+650 ps of logic against about 1,170 ps available (1,250 ps less 40 ps uncertainty and the flop's setup and
+clock-to-Q).
+
+Queue depths
+------------
+
+The input queue is sized from the ``decode_ready`` round trip. The copy's ``in_ready`` is registered in the top to
+drive ``decode_ready``, and a transfer at the pins reaches the copy one cycle later through T0. When the copy
+decides ``in_ready`` in cycle c from the number of groups n that its queue held at the start of c, three groups
+can still arrive without a further grant:
+
+* the group arriving in c (taken at the pins in c-1, granted by ``in_ready`` in c-2),
+* the group arriving in c+1 (taken in c, granted in c-1),
+* the group arriving in c+2, which this ``in_ready`` grants.
+
+With no pop counted, ``in_ready`` = (n + 3 <= depth). At full rate a group is written at the end of each cycle and
+renamed in the next, so n = 1 at the start of every cycle. Full rate then needs depth >= 4, and 4 entries are used
+(4 x 173 bits, the group and its dependency results). Counting the pop of cycle c would allow 3 entries, but
+would put the rename stall on the path into the ``in_ready`` register.
+
+The output queue is sized from the ``out_ready`` round trip. ``out_ready`` is a top register that is high when the
+two-entry pin stage will hold at most one group at the end of the cycle, counting the live ``dispatch_ready``, so
+the pin stage never overflows. R2 checks for room in R3 from R3's registered count only, which keeps ``out_ready``
+out of the allocation loop. At full rate R3 holds one group at the start of every cycle (renamed in the cycle
+before and popped in this one), so R2 needs depth >= 2 to keep renaming, and 2 entries are used (2 x 154 bits).
+A one-cycle drop of ``dispatch_ready`` then costs one cycle at dispatch and one rename cycle, and nothing more.
+
+Units
+=====
+
+Every unit is one module in one file in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Contents
+   * - ``urtica_ren``
+     - Top: the units below, the reset synchronizers and both copies.
+   * - ``urn_io_stage``
+     - T0, the I/O flops under the input pins. Drops decode transfers and resolves while ``flush_req`` is high.
+   * - ``urn_delay_line``
+     - The checker's two input stages, with the input-bit injection.
+   * - ``urn_pin_stage``
+     - T4, one per copy.
+   * - ``urn_compare``
+     - Two-cycle delay of the main copy's compared vector, the XORs, the output-bit injection and the registered
+       reduction.
+   * - ``urn_recovery``
+     - Recovery sequencer, rebuild select, ``decode_ready`` and the compare mask.
+   * - ``urn_registers``, ``urn_event_counter``
+     - Registers and counters, core side of the register port.
+   * - ``urn_reg_port``
+     - ``reg_clk`` side of the register port.
+   * - ``urn_renamer``
+     - One copy: the units below and their connections.
+   * - ``urn_input_queue``
+     - R1, 4 entries, ``in_ready``, and the in-group dependency check on entry.
+   * - ``urn_rename_stage``
+     - Speculative map, 12 reads, in-group selects, allocation, map write, checkpoint staging data.
+   * - ``urn_freelist``
+     - One class: free-list macro, head buffer of 12 tags, tail buffer with masked row writes, head restore from a
+       checkpoint, rebuild of the free rows.
+   * - ``urn_output_queue``
+     - R3, 2 entries.
+   * - ``urn_checkpoint_store``
+     - Allocation and release of checkpoint IDs, staging register, ten checkpoint macros, head pointers in flops,
+       restore and its parity check.
+   * - ``urn_retire_map``
+     - Retirement map with parity, four retiring lanes, freed tags, stream and rebuild ports.
+   * - ``urn_checkpoint_ram``, ``urn_freelist_ram``
+     - Wrappers of ``fakeram_32x46`` and ``fakeregfile_32x46``.
+   * - ``urn_clock_gate``, ``urn_sync``, ``urn_reset_sync``
+     - Wrappers of the ICG cell, the two-flop synchronizer and the reset synchronizer.
+
+Memories
+========
+
+Checkpoint store
+----------------
+
+A checkpoint holds the 448-bit map after the branch's own lane. It is spread over ten single-port
+``fakeram_32x46`` macros, one row per checkpoint ID. Macro k holds map bits 45k to 45k+44 in row bits 44:0 and
+even parity in bit 45, so macro 9 holds bits 405 to 447 and two zero bits. The map is computed in R2 into a 448-bit
+staging register and written into the ten macros in R3. A branch reaches dispatch two cycles after R2, one cycle
+after its write, so a resolve never names a checkpoint whose write is still pending. A restore read in the same
+cycle as a staging write wins and the write is dropped, since that write belongs to a checkpoint the mispredict
+releases.
+
+The heads of both free lists at the branch lane are kept per checkpoint in flops (32 x 2 x 8 bits), so a restore
+has them in its first cycle. The head at the branch lane is the group's starting head plus the class's
+destinations in lanes 0 up to and including the branch lane. Saving it at a group boundary instead would leak the
+tags of the lanes after the branch or hand out a live tag twice.
+
+IDs are allocated in order and wrap after ``NUM_CHECKPOINTS``. A correct resolve marks its checkpoint released,
+and the oldest pointer passes released checkpoints, so an ID is reused only after every older one is released. A
+mispredict releases its checkpoint and every younger one by moving the allocation pointer back.
+
+Free list
+---------
+
+Each class has one ``fakeregfile_32x46`` (1R1W with a bit write mask). A row holds 6 tags of 7 bits in bits 41:0,
+slot s at row s/6 and position s%6, and bits 45:42 are zero. The list has 32 x 6 = 192 slots. Head and tail are
+8-bit slot indices modulo 192.
+
+The tail never overwrites a slot that a restore can still rewind to. A restore rewinds the head to the head saved
+in a checkpoint that is not yet released, and the oldest such checkpoint has the lowest saved head. While that
+branch is unresolved, no younger op can retire, so none of the tags allocated after the saved head has been freed
+again, and each tag between the saved head and the tail is there once. None of them is in the retirement map, so
+at most 128 - 32 = 96 tags per class lie between the oldest saved head and the tail, counting the tags still on
+their way to the tail. 192 slots are twice that, so the tail stays at least 96 slots behind the oldest saved head.
+
+The head buffer holds 12 tags in flops, and only these tags count as available for the stall check. Each cycle it
+pops the group's tags in lane order and takes the row that the macro shows if the whole row fits after that pop,
+then reads the next row in the same cycle. A row that does not fit stays on the macro's output, since the macro
+holds read data until its next read, so the read enable of each cycle depends on that cycle's pop count. The size
+follows from two cases.
+
+* Sustained rate. When a row does not fit, the buffer holds more than C - 6 tags after the pop, so at least C - 5
+  for the next group. When it does fit, the buffer holds at least 6. Four tags per cycle therefore need
+  C - 5 >= 4, or C >= 9. With the earlier 8-tag buffer, a group with three destinations of a class followed by two
+  with four leaves 3 tags and stalls a list that is far from empty.
+* Restore. The buffer is emptied and refilled from the restored head by two reads in a row, which bring at most
+  6 + 6 tags when the head is row aligned. With C = 12 both rows always fit, and the buffer holds at least
+  12 - 5 = 7 tags when renaming resumes.
+
+Reserving room when the read is issued, instead of when the row arrives, would need C >= 13, because the buffer
+must then assume no pop in the cycle the row arrives. With 12 tags that rule stalls a group of four destinations
+after groups of one, four and four. C = 12 is used with the rule above (2 x 12 x 7 = 168 flops per copy).
+
+The free-list read enable is the one macro input that arrives late in the cycle, after the allocation loop (see
+section SRAM clock offset).
+
+A tail buffer collects the freed tags (up to four per cycle per class, in retire lane order) and writes each cycle
+as many as fit into the tail row, using the write mask, so no tag waits for a full row. A freed tag reaches the
+head buffer no earlier than about four cycles after its retire, so a list that runs short stalls renaming even
+while retires free tags. When the list holds fewer tags than the head buffer can take, a row that reaches past the
+tail is only partly valid, and the partly valid row is read again once the tail has written it. A read of a row
+that is written in the same cycle returns old data, and the design never uses that data.
+
+After reset and after every rebuild each list holds the 96 tags that are not in the retirement map, in ascending
+order, at slots 0 to 95 (head 0, tail 96). After reset these are tags 32 to 127.
+
+Retirement map
+--------------
+
+The retirement map holds 64 entries of {parity, tag} with even parity, 512 flops, reset to tag i%32 for entry i.
+Up to four lanes retire per cycle in lane order. Each replaces its register's entry and frees the previous tag,
+and when two lanes write one register, the later lane frees the earlier lane's tag. A parity error on an entry
+read for freeing starts a recovery. The map also streams its entries to the top and takes rebuild entries during a
+recovery (section Recovery).
+
+Storage per copy
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Storage
+     - Flops
+     - Macros
+   * - Input queue, 4 x 173 bits
+     - 692
+     -
+   * - Speculative map, 64 x 7
+     - 448
+     -
+   * - Checkpoint staging register
+     - 448
+     -
+   * - Checkpoint heads, 32 x 2 x 8
+     - 512
+     -
+   * - Checkpoint maps, 32 x 10 rows of 46 bits
+     -
+     - 10 ``fakeram_32x46``
+   * - Retirement map, 64 x 8
+     - 512
+     -
+   * - Free lists: head buffers, tail buffers, pointers
+     - about 320
+     - 2 ``fakeregfile_32x46``
+   * - Rebuild marks, 2 x 128
+     - 256
+     -
+   * - Output queue, 2 x 154 bits
+     - 308
+     -
+   * - Control (checkpoint pointers and released bits, restore and rebuild state)
+     - about 100
+     -
+   * - Total (estimate)
+     - about 3,600
+     - 12
+
+The top holds about 1,750 flops (estimate): T0 (185), the checker delay line (2 x 185), two pin stages
+(2 x 310), the two-cycle delay of the main copy's compared vector (2 x 158), and the register block, sequencer
+and rebuild select (about 250).
+
+Restore
+=======
+
+A mispredict resolve at the pins in cycle r restores the map and both heads from checkpoint c. The main copy sees
+the resolve in r+1. The checker does the same two cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - r
+     - The resolve is at the pins. The pin stage drops the groups it holds and the group arriving from R3, except a
+       group taken at the pins in r. The decode transfer of cycle r is discarded.
+   * - r+1
+     - The copy sees the resolve. ``out_valid`` is low and every group in R1, R2 and R3 is discarded. The ten macros
+       are read at row c, the saved heads come from flops, the allocation pointer returns to c, and each free list
+       reads its first head row. Decode may send the first correct-path group.
+   * - r+2
+     - The map is loaded from the macros and the parity of each row is checked. Each free list takes its first row
+       and reads the second. The first correct-path group reaches R1.
+   * - r+3
+     - Each free list takes its second row, so the head buffers are full at the end of the cycle.
+   * - r+4
+     - The first correct-path group is renamed. The limit is r+5.
+   * - r+6
+     - The group is valid at the dispatch pins (``restore_cycles`` = 4).
+
+A mispredict on an older checkpoint during r+1 to r+3 restarts the sequence from its own resolve cycle. Retires and
+frees continue throughout. A parity error on a restored row starts a recovery.
+
+Lockstep and compare
+====================
+
+Every input that ``u_main`` sees in cycle t reaches ``u_checker`` in t+2 through two register stages in the top,
+so the checker sees the same sequence two cycles later. The checker has its own pin stage, advanced on the delayed
+``dispatch_ready`` and cleared by the delayed resolve. After reset, after a rebuild and in any idle cycle a copy
+changes no state, so the checker's two extra idle cycles keep the copies equal.
+
+The compare takes the main pin stage's outputs two cycles late and the checker pin stage's outputs: every dispatch
+field except ``dispatch_eliminated``, the copy's ``in_ready``, and each copy's two parity-error flags (158 bits,
+packed as given for the ``INJECT`` register in the interface specification). The group fields are compared only
+in cycles in which either copy offers a group, because an empty entry keeps stale data that a recovery can leave
+different in the two copies. The XORs sit beside the checker's outputs, and only their reduction crosses the
+channel, into a register. A registered mismatch in cycle m-1 sets ``flush_req`` at the end of that cycle, so m is
+the first cycle with ``flush_req`` high. The copies' parity-error flags are registered in the same way and start a
+recovery also when the compare is disabled.
+
+The compare is masked from m (and from reset) until two cycles after ``decode_ready`` rises, because both copies
+leave a rebuild in the same cycle and the checker's outputs differ from the delayed main outputs for those two
+cycles. It is also masked while the ``CTRL`` lockstep enable is 0.
+
+Recovery
+========
+
+Recovery runs in both copies at once, commanded by the top's sequencer. Cycle m is the first cycle with
+``flush_req`` high, and m-1 is the compared divergence, the cycle in which the registered mismatch or parity flag
+starts the recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - m
+     - ``flush_req`` is high and ``decode_ready`` low. Both pin stages are emptied. Decode transfers and resolves
+       are dropped at T0 and in both checker delay stages from here on, and retires still pass.
+   * - m+1
+     - Last cycle in which the core may retire.
+   * - m+2, m+4
+     - The main copy, then the checker, applies the last retire. Both retirement maps are final after m+4.
+   * - m+5
+     - ``rebuild_start`` to both copies aborts any restore, empties the queues, releases every checkpoint and stops
+       renaming.
+   * - m+5 to m+8
+     - Both copies stream their 64 entries with parity, 16 per cycle, integer first. The top takes each entry from
+       the main copy unless its parity is bad, then from the checker. An entry bad in both raises
+       ``fault_uncorrectable``.
+   * - m+6 to m+9
+     - Both copies receive the picked entries, check their parity, write them into the speculative and retirement
+       maps and mark the mapped tags.
+   * - m+8 to m+25
+     - Each copy writes 16 rows of free tags per class, integer from m+8 and FP from m+10.
+   * - m+26, m+27
+     - Head buffers are fetched, two rows per class.
+   * - m+28
+     - Both copies report ready (``rebuild_busy`` low).
+   * - m+29
+     - ``flush_req`` falls and ``decode_ready`` rises.
+   * - m+31
+     - The compare is unmasked.
+
+``recovery_cycles`` is then (m+29) - (m-1) = 30, against the limit of 38, which leaves 8 cycles of margin. The
+row writes dominate. Fetching the head rows as soon as rows 0 and 1 are written would save two cycles.
+
+Streaming from both copies and checking parity per entry means that an upset in either retirement map after the
+divergence is still corrected, and only an entry bad in both copies is uncorrectable. Parity is checked again on
+arrival. A parity error reported from m+7 on can only come from an arriving rebuild entry, and it restarts the
+stream at step m+5 with ``flush_req`` still high, so the entry is streamed again and picked by its parity. An
+error reported before m+7 comes from a restore or from freeing old state, both of which the stream replaces, and
+is ignored. The sequencer ends a recovery no earlier than m+12, which leaves room for the error of the last
+arriving entry.
+
+``fault_uncorrectable`` stays high until a core reset. The unit then stays halted with ``flush_req`` high,
+``decode_ready`` low and ``dispatch_valid`` low, and the register port still works.
+
+After a core reset the same rebuild runs from the reset retirement map (register i of each class on tag i), from
+the step at m+5 on, with ``flush_req`` low. ``decode_ready`` rises about 27 cycles after the reset pin is released
+(estimate, two of them in the synchronizer).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+Uncertainty is 40 ps for setup and 8 ps for hold on every clock in both modes. Setup is signed off at SS, and hold
+at SS and FF, with 5% derates. No clock is divided.
+
+The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1).
+Clock gates (ICG cells behind ``urn_clock_gate``) gate every register bank with an enable, and their test enable is
+``scan_en``.
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized in its own
+domain by ``urn_reset_sync`` and used as a synchronous reset, because the ASAP7 scan flops have no asynchronous
+reset. In ``scan_mode`` the pin bypasses the synchronizer.
+
+The register port crosses between the domains with a four-phase handshake. ``reg_req`` is captured on
+``reg_clk`` and crosses to ``core_clk`` on a two-flop synchronizer while the address and data are held. The
+registers live in the core domain. The core side's acknowledge crosses back the same way, with the read data held
+in a core register while it is high, and the ``reg_clk`` side drives ``reg_ack`` and ``reg_rdata``.
+
+Reset of one domain
+-------------------
+
+A core reset alone resets both copies, the top's core logic, the sequencer and the registers. While it lasts and
+until the reset rebuild ends, ``decode_ready`` is low, ``dispatch_valid``, ``flush_req`` and
+``fault_uncorrectable`` are low, and retires and resolves are ignored. A register request that arrives during the
+core reset waits with ``reg_ack`` low and is served once the reset ends. A handshake already acknowledged when the
+core reset arrives completes with the data it captured, because the core side's acknowledge and read-data register
+clear only once the synchronized request is low.
+
+A register port reset alone resets the ``reg_clk`` side: the request capture, the acknowledge synchronizer and the
+``reg_ack`` and ``reg_rdata`` flops. The registers and the rest of the unit keep running. A handshake in progress
+is abandoned on the ``reg_clk`` side, the core side lowers its acknowledge once it sees the request low, and the
+``reg_clk`` side starts no new request until that acknowledge has fallen.
+
+Scan
+====
+
+Full scan uses 8 chains: 3 in each copy, 1 in the top's core domain and 1 in the ``reg_clk`` domain. No chain ends
+on the first stage of a synchronizer. At about 1,200 flops per copy chain and 1,700 in the top's core chain
+(estimate), a full load takes about 17 us at 100 MHz. The top chain is the longest, and moving part of the top's
+flops onto the copy chains balances them if test time matters. ``scan_in`` is unread and ``scan_out`` tied low in
+the RTL, and the chains are stitched after synthesis.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 2:1 rectangle with the long edge south, set at base RTL freeze from 43% utilization (standard
+cells after scan insertion plus macros, over the core area). Until freeze the core is 192 x 96 um. The estimate
+below takes the ASAP7 LVT scan flop (``SDFHx1``, 1.35 x 0.27 um) for every flop and 0.08 um² for an average
+other cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (um²)
+     - Basis
+   * - 24 macros
+     - 1,770
+     - 20 x 68.1 (6.08 x 11.2 um) plus 4 x 102.1 (6.08 x 16.8 um)
+   * - Flops
+     - 3,260
+     - 8,950 x 0.3645
+   * - Other cells
+     - 3,120
+     - 39,050 x 0.08
+   * - Total
+     - 8,150
+     -
+   * - Core at 43%
+     - 18,970
+     - 192 x 96 um = 18,432 um² gives 44.2%
+
+At this estimate the provisional core is about 1% too full, and the final revision (about 360 um² more) would
+reach 46.2% against the 46% allowed. An outline of about 195 x 97.5 um gives 42.9% and 44.8%. The average cell
+area is the weakest input, and 0.005 um² on it moves the die by about 1%, so the outline is set from the
+synthesized and scan-inserted area at freeze.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - south strip
+     - x 0 to 192, y 0 to 10
+     - I/O flops under their pins, the checker's delay line, both pin stages, the register port near its pins
+   * - ``u_main`` fence
+     - x 0 to 92, y 10 to 96
+     - main copy
+   * - centre channel
+     - x 92 to 100, y 10 to 96
+     - compare reduction, recovery sequencer, rebuild select, clock entry
+   * - ``u_checker`` fence
+     - x 100 to 192, y 10 to 96
+     - checker copy, mirrored about the channel
+
+Each fence is 92 x 86 um (7,912 um²) and the fences are 8 um apart, above the 5 um that the safety concept asks.
+A copy holds about 2,740 um² of cells and 885 um² of macros, so a fence is about 46% utilized (about 48% in the
+final revision). The strip and channel (2,608 um²) hold about 900 um² of top logic, about 34%. A project script
+checks the gap and the placement of every copy cell on the placed and routed layout.
+
+Macros
+------
+
+``fakeram_32x46`` is 6.08 x 11.2 um and ``fakeregfile_32x46`` 6.08 x 16.8 um, both with their pins on the left
+edge on M4. In each copy the ten checkpoint macros stand in two rows of five along the north edge of the fence.
+Each macro has a channel of about 7 um on its pin side, so a row is about 5 x (6.08 + 7) = 65.4 um wide, and the
+two rows with the space between them are about 31 um deep. Ten macros in one row would need about 142 um against a
+92 um fence. The macros are placed R0 and MY so that the pins face the channels, which hold the macros' hold
+buffers and at least 6 um of routing. The two free-list macros sit on the fence's outer edge, mirrored so their
+pins face the logic.
+
+Inside each fence the speculative map and its read muxes are in the centre, the checkpoint staging between the map
+and the macro rows, the input and output queues along the south edge, and the retirement map and rebuild logic on
+the side toward the channel.
+
+Pins
+----
+
+All 444 pins are on the south edge, an average pitch of about 0.43 um over 192 um. Each bus keeps its own bit
+order, lane-major, to match the dispatch spine that the block abuts. From west to east they are the dispatch bus and
+``dispatch_ready`` under ``u_main``, ``decode_ready`` and the decode bus, clocks and resets at the centre, then
+retire, resolve, ``flush_req`` and ``fault_uncorrectable``, the register port and scan. With dispatch under the
+main copy and the inputs at the centre, the buses that fan out to both copies leave the strip near the channel, and
+the flat floorplan lets them route over the fences.
+
+SRAM clock offset
+-----------------
+
+The macro views have one typical corner (hold and setup 50 ps on every input, clock to output 218 ps), so the
+figures in this section are estimates. The macro clock pins are clocked early. At FF the macro clock must arrive at
+least 60 ps before the clock of the flops that drive the macro, which covers the 50 ps hold and the 8 ps hold
+uncertainty before any data delay counts. The flop's clock to Q and the wire (about 30 ps at FF) remain as the hold
+margin. Clock-tree delay at FF is about 0.56 of its value at SS, so the offset is about 60 / 0.56 = 107 ps at SS.
+The clock tree targets that offset, hold is checked at both corners, and any violation that remains is fixed with
+delay cells in the pin channels.
+
+The offset costs the write paths into the macros and helps the read paths. A flop-to-macro path at SS has about
+1,250 - 107 - 50 - 40 = 1,053 ps less the flop's clock to Q. The latest of these is the free-list read enable,
+which follows the allocation loop (about 650 ps) and a compare of the cycle's pop count. Macro read data leaves at
+about -107 + 218 = 111 ps, which leaves about 1,100 ps, less the flop's setup, for the restore path into the
+map flops.
+
+Power
+=====
+
+Rails are on M1 and M2 with straps on M5 to M7, and M8 and M9 carry the straps over the whole block. The block's
+supply pins are its M9 straps, and signals never use M8 or M9. The static drop is at most 3% per rail, counted from
+the M9 supply pins with 0.5 mW for each SRAM macro (12 mW for the 24). The block is one level, so this limit is its
+own share, and the drop in the SoC grid above the M9 pins adds to it.
+
+Vt
+==
+
+LVT is the main flavour. SLVT is limited to 28% of cells, counted by a project script, and is used only where
+timing needs it, mainly in the allocation loop.

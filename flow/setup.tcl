@@ -1,0 +1,100 @@
+# Flow stage setup
+
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [file join $project_dir build flow]
+set netlist [file join $build_dir 1_synth.v]
+
+# Keep a trial floorplan's databases apart from the main run
+if {[info exists ::env(FLOW_TRIAL)]} {
+  set build_dir [file join $build_dir $::env(FLOW_TRIAL)]
+}
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lib_dir [file join $platform_dir lib NLDM]
+
+# Pin the thread count, so that a run repeats exactly. Two trials side by side take 4 each.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# Read the slow corner views
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [glob [file join $lib_dir asap7sc7p5t_${group}_${vt}_SS_nldm_2*]] 0]
+  }
+}
+read_liberty [file join $lib_dir fakeram_32x46.lib]
+read_liberty [file join $lib_dir fakeregfile_32x46.lib]
+
+proc load_stage {stage} {
+  global build_dir project_dir platform_dir
+  read_db [file join $build_dir $stage.odb]
+  read_sdc [file join $project_dir constraints func.sdc]
+  source [file join $platform_dir setRC.tcl]
+
+  # Keep repair off the cells that the platform bars, the scan flops, the clock gates and the flop without a
+  # scan twin
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db [file join $build_dir $stage.odb]
+  puts "flow: wrote [file join $build_dir $stage.odb]"
+}
+
+# Move each cell that repair or the clock tree added on a copy's own nets into that copy's fence. A cell joins a
+# fence when every fenced neighbour is in it and no neighbour is a port or a synthesized top-level cell. Chains of
+# new cells are resolved over repeated passes.
+proc claim_copy_cells {} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL"} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[odb::dbBoolProperty_find $inst netlist_top] ne "NULL"} continue
+    lappend candidates $inst
+  }
+
+  set claimed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set remaining {}
+    foreach inst $candidates {
+      set regions {}
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[llength [$net getBTerms]] > 0} {
+          set outside 1
+          break
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          set region [$neighbour getRegion]
+          if {$region ne "NULL"} {
+            dict set regions [$region getName] $region
+          } elseif {[odb::dbBoolProperty_find $neighbour netlist_top] ne "NULL"} {
+            set outside 1
+          }
+        }
+        if {$outside} break
+      }
+      if {!$outside && [dict size $regions] == 1} {
+        set region [lindex [dict values $regions] 0]
+        $region addInst $inst
+        [lindex [$region getGroups] 0] addInst $inst
+        incr claimed
+        set changed 1
+      } else {
+        lappend remaining $inst
+      }
+    }
+    set candidates $remaining
+  }
+  puts "flow: moved $claimed added cells into their copy's fence, [llength $candidates] stay outside"
+  return $claimed
+}

@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# Damaged database copies
+
+import argparse
+import re
+import sys
+
+import odb
+
+
+def south_pins(block):
+    pins = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            boxes = list(bpin.getBoxes())
+            if boxes:
+                pins.append((boxes[0].xMin(), bterm.getName(), bpin))
+    return sorted(pins, key=lambda pin: pin[0])
+
+
+def swap_pins(block):
+    # Exchange two neighbouring pins of different buses
+    pins = south_pins(block)
+    for (x_a, name_a, pin_a), (x_b, name_b, pin_b) in zip(pins, pins[1:]):
+        if re.sub(r"\[.*", "", name_a) != re.sub(r"\[.*", "", name_b):
+            break
+    else:
+        sys.exit("no two neighbouring pins of different buses")
+    for bpin, shift in ((pin_a, x_b - x_a), (pin_b, x_a - x_b)):
+        for box in bpin.getBoxes():
+            layer = box.getTechLayer()
+            rect = (box.xMin() + shift, box.yMin(), box.xMax() + shift, box.yMax())
+            odb.dbBox.destroy(box)
+            odb.dbBox.create(bpin, layer, *rect)
+    return "swapped pins %s and %s" % (name_a, name_b)
+
+
+def stray_cell(block):
+    # Move one cell of the checker into the main copy's fence
+    target = None
+    for region in block.getRegions():
+        if region.getName() == "u_main" or any(group.getName() == "u_main" for group in region.getGroups()):
+            target = list(region.getBoundaries())[0]
+    if target is None:
+        sys.exit("no u_main fence")
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        if re.match(r"u_checker[./]", name) and not inst.getMaster().isBlock():
+            inst.setLocation((target.xMin() + target.xMax()) // 2, target.yMin() + 2000)
+            return "moved %s into the u_main fence" % inst.getName()
+    sys.exit("no checker cell")
+
+
+def flip_macro(block):
+    # Turn one checkpoint macro upside down
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == "fakeram_32x46":
+            location = inst.getLocation()
+            inst.setOrient("MX")
+            inst.setLocation(location[0], location[1])
+            return "turned %s to MX" % inst.getName()
+    sys.exit("no checkpoint macro")
+
+
+def main():
+    damages = {"pin": swap_pins, "fence": stray_cell, "orient": flip_macro}
+    parser = argparse.ArgumentParser(description="Write a copy of a database with one deliberate floorplan fault. "
+                                     "Run as: openroad -python -exit scripts/break_floorplan.py IN OUT KIND")
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("kind", choices=sorted(damages))
+    options = parser.parse_args()
+
+    database = odb.dbDatabase.create()
+    database = odb.read_db(database, options.source)
+    if database is None:
+        sys.exit("cannot read %s" % options.source)
+    print(damages[options.kind](database.getChip().getBlock()), flush=True)
+    odb.write_db(database, options.target)
+
+
+if __name__ == "__main__":
+    main()

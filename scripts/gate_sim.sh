@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Netlist simulations in Icarus
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+usage="usage: scripts/gate_sim.sh reset|shift NETLIST|DATABASE [plusargs]"
+mode=${1:?$usage}
+netlist=${2:?$usage}
+shift 2
+case $mode in
+    reset) bench=scripts/gate_reset_tb.sv; top=gate_reset_tb; verdict="GATE RESET" ;;
+    shift) bench=scripts/gate_shift_tb.sv; top=gate_shift_tb; verdict="SCAN SHIFT" ;;
+    *) echo "$usage"; exit 2 ;;
+esac
+[ -f "$netlist" ] || { echo "FAIL: no netlist at $netlist"; exit 1; }
+kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+[ -d "$kit" ] || { echo "FAIL: no cell models at $kit"; exit 1; }
+name=$(basename "$netlist")
+work=build/checks/gate_${mode}_${name%.*}
+mkdir -p "$work"
+
+# Write a database out as a netlist, without its physical-only cells
+if [[ $netlist == *.odb ]]; then
+    echo "gate $mode: writing the netlist of $netlist"
+    echo "read_db $netlist
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $work/netlist.v" >"$work/write_netlist.tcl"
+    openroad -no_splash -exit "$work/write_netlist.tcl" >"$work/write_netlist.log" 2>&1 \
+        || { echo "FAIL: cannot write a netlist from $netlist, see $work/write_netlist.log"; exit 1; }
+    netlist=$work/netlist.v
+fi
+
+# Derive LVT and SLVT models from the kit's RVT ones
+# The kit ships its behavioural models for RVT only, and the cells of one function are
+# alike in every flavour, so the copies differ from the kit's files only in the cell names.
+models=()
+for source in "$kit"/asap7sc7p5t_*_RVT_*.v; do
+    for flavour in R L SL; do
+        target=$work/$(basename "$source" .v)_$flavour.v
+        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$source" >"$target"
+        models+=("$target")
+    done
+done
+echo "gate $mode: $netlist with ${#models[@]} cell model files from $kit"
+
+# Compile
+start=$(date +%s)
+iverilog -g2012 -o "$work/sim.vvp" -s "$top" \
+    "$bench" "$netlist" tb/models/fakeram_32x46.v tb/models/fakeregfile_32x46.v "${models[@]}" \
+    >"$work/compile.log" 2>&1
+status=$?
+grep -v "sorry: ifnone with an edge-sensitive path" "$work/compile.log" | grep -i "error" | head -5
+if [ $status -ne 0 ] || [ ! -f "$work/sim.vvp" ]; then
+    echo "FAIL: iverilog exit $status, see $work/compile.log"
+    exit 1
+fi
+echo "compiled in $(( $(date +%s) - start )) s"
+
+# Run
+start=$(date +%s)
+timeout 1800 vvp -n "$work/sim.vvp" "$@" | tee "$work/run.log"
+status=${PIPESTATUS[0]}
+echo "ran in $(( $(date +%s) - start )) s"
+
+# Hold a listed miss open instead of failing
+pending=${PENDING_FILE:-signoff/pending}
+row=$(grep -s "^gate_$mode[[:space:]]" "$pending")
+if [ $status -eq 0 ] && grep -q "^$verdict PASS" "$work/run.log"; then
+    if [ -n "$row" ]; then
+        echo "FAIL: gate $mode passes, so its row in $pending must go"
+        exit 1
+    fi
+    exit 0
+fi
+if [ -n "$row" ]; then
+    echo "OPEN: gate $mode fails, pending: ${row#gate_$mode}"
+    exit 0
+fi
+echo "FAIL: gate $mode (exit $status), see $work/run.log"
+exit 1

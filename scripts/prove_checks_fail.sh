@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Project checks on damaged inputs
+#
+# Each project check must fail on a copy with one deliberate fault. The copies go to
+# build/checks/faults and are never used for anything else.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+database=${1:-build/flow/global_place.odb}
+netlist=${2:-build/flow/synth/urtica_ren.v}
+config=${3:-flow/config.mk}
+pin_order=${4:-flow/pin_order.txt}
+stitched=${5:-}
+work=build/checks/faults
+export PENDING_FILE=/dev/null
+mkdir -p "$work"
+misses=0
+caught=0
+
+expect_failure() {
+    local label=$1 item=$2 log=$3
+    shift 3
+    "$@" >"$log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -q "FAIL $item" "$log"; then
+        echo "caught $label: $(grep -m1 "FAIL $item" "$log" | sed 's/^ *//')"
+        caught=$((caught + 1))
+    else
+        echo "MISSED $label: exit $status, no 'FAIL $item' in $log"
+        misses=$((misses + 1))
+    fi
+}
+
+# Floorplan check on damaged databases
+for kind in pin fence orient; do
+    copy=$work/$kind.odb
+    echo "damage $kind: $(openroad -no_splash -exit -python scripts/break_floorplan.py "$database" "$copy" "$kind" 2>&1 | grep -v '^\[\(INFO\|WARNING\)' | tail -1)"
+    case $kind in
+        pin) item=pins/order ;;
+        fence) item=fence/u_checker_cells ;;
+        orient) item=macros/orientation ;;
+    esac
+    expect_failure "$kind" "$item" "$work/$kind.log" \
+        openroad -no_splash -exit -python scripts/check_floorplan.py "$copy" --config "$config" --pin-order "$pin_order" --scan none
+done
+
+# Floorplan check on a missing database
+expect_failure "missing database" "readable" "$work/missing.log" \
+    openroad -no_splash -exit -python scripts/check_floorplan.py "$work/none.odb" --config "$config" --pin-order "$pin_order"
+
+# Vt mix with every LVT cell turned SLVT
+sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' "$netlist" >"$work/slvt.v"
+expect_failure "all SLVT" "slvt_share" "$work/slvt.log" python3 scripts/vt_mix.py "$work/slvt.v"
+
+# Cell count with one checkpoint macro turned into a free-list macro
+sed '0,/^\( *\)fakeram_32x46 /s//\1fakeregfile_32x46 /' "$netlist" >"$work/macro.v"
+expect_failure "wrong macro" "macros/" "$work/macro.log" python3 scripts/cell_count.py "$work/macro.v"
+
+# Reset X check with the core reset pin cut from its synchronizer
+sed "s/\.D(core_rst_n)/.D(1'bx)/" "$netlist" >"$work/no_reset.v"
+if cmp -s "$netlist" "$work/no_reset.v"; then
+    echo "MISSED no reset: no flop samples core_rst_n directly in $netlist"
+    misses=$((misses + 1))
+else
+    expect_failure "no reset" "" "$work/no_reset.log" scripts/gate_sim.sh reset "$work/no_reset.v"
+fi
+
+# Scan shift with the first scan data input tied low
+if [ -n "$stitched" ]; then
+    sed "0,/\.SI(\([^)]*\))/s//.SI(1'b0)/" "$stitched" >"$work/broken_chain.v"
+    expect_failure "broken chain" "chain" "$work/broken_chain.log" scripts/gate_sim.sh shift "$work/broken_chain.v"
+fi
+
+echo "fault checks: $caught passed, $misses failed"
+[ $misses -eq 0 ]

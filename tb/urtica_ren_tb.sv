@@ -1,0 +1,2620 @@
+// Urtica-REN testbench
+
+`timescale 1ns / 1ps
+
+module urtica_ren_tb;
+
+  localparam int NUM_CHECKPOINTS = 32;
+  localparam int FREE_SLOTS = 192;
+  localparam int CASE_DEPTH = 4096;
+  localparam int RESTORE_LIMIT = 5;
+  localparam int RECOVERY_LIMIT = 38;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int STUCK_CYCLES = 600;
+  localparam int REG_TIMEOUT = 200;
+
+  localparam logic [31:0] CASE_MAGIC = 32'h5552454E;
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_GROUP = 8'h01;
+  localparam logic [7:0] OP_EXPECT = 8'h02;
+  localparam logic [7:0] OP_RETIRE = 8'h03;
+  localparam logic [7:0] OP_RESOLVE = 8'h04;
+  localparam logic [7:0] OP_IDLE = 8'h05;
+  localparam logic [7:0] OP_HOLD = 8'h06;
+  localparam logic [7:0] OP_DRAIN = 8'h07;
+  localparam logic [7:0] OP_HEADER = 8'hC5;
+
+  localparam logic [3:0] ADDR_CTRL = 4'h0;
+  localparam logic [3:0] ADDR_INJECT = 4'h1;
+  localparam logic [3:0] ADDR_STATUS = 4'h2;
+  localparam logic [3:0] ADDR_MISMATCH = 4'h3;
+  localparam logic [3:0] ADDR_SOURCE = 4'h4;
+  localparam logic [3:0] ADDR_PARITY = 4'h5;
+
+  localparam logic [2:0] TARGET_CHECKER_INPUT = 3'd0;
+  localparam logic [2:0] TARGET_CHECKER_OUTPUT = 3'd1;
+  localparam logic [2:0] TARGET_MAIN_RETIRE = 3'd2;
+  localparam logic [2:0] TARGET_CHECKER_RETIRE = 3'd3;
+  localparam logic [2:0] TARGET_MAIN_CKPT = 3'd4;
+  localparam logic [2:0] TARGET_CHECKER_CKPT = 3'd5;
+
+  // Decode group, in the bit order of the checker input vector
+  typedef struct packed {
+    logic [3:0]  move;
+    logic [3:0]  branch;
+    logic [3:0]  dst_valid;
+    logic [23:0] dst_arch;
+    logic [11:0] src_valid;
+    logic [71:0] src_arch;
+    logic [3:0]  lane_valid;
+  } group_t;
+
+  typedef struct packed {
+    logic [3:0]  eliminated;
+    logic [4:0]  ckpt_id;
+    logic        ckpt_valid;
+    logic [3:0]  dst_fp;
+    logic [3:0]  dst_valid;
+    logic [27:0] dst_tag;
+    logic [11:0] src_fp;
+    logic [11:0] src_valid;
+    logic [83:0] src_tag;
+    logic [3:0]  lane_valid;
+  } dispatch_t;
+
+  typedef struct packed {
+    group_t      group;
+    dispatch_t   expected;
+    logic        has_expected;
+    logic        wrong_path;
+    logic        restore_probe;
+    logic [31:0] number;
+    logic [31:0] accepted_cycle;
+  } sent_t;
+
+  typedef struct packed {
+    logic [5:0]  arch;
+    logic [6:0]  tag;
+    logic        has_dst;
+    logic        is_branch;
+    logic [4:0]  ckpt;
+    logic        resolved;
+    logic [31:0] cycle;
+  } op_t;
+
+  // Pins
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         decode_valid;
+  logic [3:0]   decode_lane_valid;
+  logic [71:0]  decode_src_arch;
+  logic [11:0]  decode_src_valid;
+  logic [23:0]  decode_dst_arch;
+  logic [3:0]   decode_dst_valid;
+  logic [3:0]   decode_branch;
+  logic [3:0]   decode_move;
+  logic         decode_ready;
+  logic         dispatch_valid;
+  logic [3:0]   dispatch_lane_valid;
+  logic [83:0]  dispatch_src_tag;
+  logic [11:0]  dispatch_src_valid;
+  logic [11:0]  dispatch_src_fp;
+  logic [27:0]  dispatch_dst_tag;
+  logic [3:0]   dispatch_dst_valid;
+  logic [3:0]   dispatch_dst_fp;
+  logic         dispatch_ckpt_valid;
+  logic [4:0]   dispatch_ckpt_id;
+  logic [3:0]   dispatch_eliminated;
+  logic         dispatch_ready;
+  logic [3:0]   retire_valid;
+  logic [23:0]  retire_dst_arch;
+  logic [27:0]  retire_dst_tag;
+  logic         resolve_valid;
+  logic         resolve_mispredict;
+  logic [4:0]   resolve_ckpt_id;
+  logic         flush_req;
+  logic         fault_uncorrectable;
+  logic         reg_req;
+  logic         reg_write;
+  logic [3:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  urtica_ren dut (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .reg_clk             (reg_clk),
+    .reg_rst_n           (reg_rst_n),
+    .decode_valid        (decode_valid),
+    .decode_lane_valid   (decode_lane_valid),
+    .decode_src_arch     (decode_src_arch),
+    .decode_src_valid    (decode_src_valid),
+    .decode_dst_arch     (decode_dst_arch),
+    .decode_dst_valid    (decode_dst_valid),
+    .decode_branch       (decode_branch),
+    .decode_move         (decode_move),
+    .decode_ready        (decode_ready),
+    .dispatch_valid      (dispatch_valid),
+    .dispatch_lane_valid (dispatch_lane_valid),
+    .dispatch_src_tag    (dispatch_src_tag),
+    .dispatch_src_valid  (dispatch_src_valid),
+    .dispatch_src_fp     (dispatch_src_fp),
+    .dispatch_dst_tag    (dispatch_dst_tag),
+    .dispatch_dst_valid  (dispatch_dst_valid),
+    .dispatch_dst_fp     (dispatch_dst_fp),
+    .dispatch_ckpt_valid (dispatch_ckpt_valid),
+    .dispatch_ckpt_id    (dispatch_ckpt_id),
+    .dispatch_eliminated (dispatch_eliminated),
+    .dispatch_ready      (dispatch_ready),
+    .retire_valid        (retire_valid),
+    .retire_dst_arch     (retire_dst_arch),
+    .retire_dst_tag      (retire_dst_tag),
+    .resolve_valid       (resolve_valid),
+    .resolve_mispredict  (resolve_mispredict),
+    .resolve_ckpt_id     (resolve_ckpt_id),
+    .flush_req           (flush_req),
+    .fault_uncorrectable (fault_uncorrectable),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // Run state
+  string test_name;
+  int    seed;
+  real   core_half_ns;
+  real   sample_delay_ns;
+  int    cycle;
+  int    error_count;
+  bit    keep_going;
+  bit    trace;
+  event  cycle_done;
+
+  // Scoreboard state
+  logic [6:0] spec_map [64];
+  logic [6:0] retire_map [64];
+  logic [6:0] free_slot [2][FREE_SLOTS];
+  int         free_head [2];
+  int         free_tail [2];
+  logic [6:0] ckpt_map [NUM_CHECKPOINTS][64];
+  int         ckpt_head [NUM_CHECKPOINTS][2];
+  bit         ckpt_allocated [NUM_CHECKPOINTS];
+  bit         ckpt_released [NUM_CHECKPOINTS];
+  int         ckpt_cycle [NUM_CHECKPOINTS];
+  int         ckpt_alloc_ptr;
+  int         ckpt_oldest_ptr;
+  int         ckpt_count;
+  op_t        inflight [$];
+  sent_t      accepted_q [$];
+  sent_t      send_fifo [$];
+
+  // Decode offer
+  bit         offer_valid;
+  sent_t      offer;
+  int         group_number;
+
+  // Traffic knobs
+  bit         traffic_random;
+  int         decode_pct;
+  int         lane_pct;
+  int         dst_pct;
+  int         dense_pct;
+  int         branch_pct;
+  int         fp_pct;
+  logic [63:0] dst_exclude;
+  int         ready_mode;
+  int         ready_low_pct;
+  int         hold_ready_cycles;
+  int         ready_override;
+  bit         retire_enable;
+  int         retire_pct;
+  int         retire_max;
+  bit         retire_sparse;
+  bit         retire_full;
+  bit         resolve_enable;
+  int         resolve_pct;
+  int         mispredict_pct;
+  int         nested_pct;
+  int         resolve_min_age;
+  logic [5:0] recent_dst [6];
+
+  // Resolves from the test thread
+  bit         forced_resolve_valid;
+  logic [4:0] forced_resolve_id;
+  bit         forced_resolve_mispredict;
+  bit         schedule_resolves;
+  bit         schedule_mispredict;
+  int         schedule_base;
+  int         schedule_ids [3];
+
+  // Driven this cycle
+  op_t        retiring [$];
+  int         nested_pending;
+
+  // Directed case player
+  logic [255:0] case_mem [CASE_DEPTH];
+  bit         case_active;
+  int         case_pc;
+  int         case_length;
+  int         case_idle_left;
+  int         case_held_phase;
+  int         case_held_wait;
+  string      case_name;
+  bit         directed_retire_valid;
+  op_t        directed_retire_ops [$];
+  logic [3:0] directed_retire_lanes;
+  bit         directed_resolve_valid;
+  bit         directed_resolve_mispredict;
+  logic [4:0] directed_resolve_id;
+  int         ready_force_high;
+
+  // Resets
+  int         core_reset_request;
+  bit         core_reset_active;
+  int         core_reset_fall_cycle;
+  bit         core_rebuilding;
+  int         core_release_cycle;
+  int         reset_rebuild_cycles;
+  realtime    core_release_time;
+
+  // Recovery
+  int         recoveries_allowed;
+  int         recoveries_seen;
+  bit         flush_active;
+  bit         flush_previous;
+  int         flush_rise_cycle;
+  bit         waiting_ready_after_flush;
+  int         recovery_worst;
+  int         recovery_last;
+  bit         fault_allowed;
+  bit         halted;
+
+  // Figures
+  bit         rate_counting;
+  int         rate_offered;
+  int         rate_accepted;
+  int         rate_refusals_shown;
+  bit         restore_armed;
+  int         restore_cycle;
+  int         previous_restore_cycle;
+  bit         restore_tracking;
+  int         restore_worst;
+  int         restore_samples;
+
+  // Progress
+  int         last_dispatch_cycle;
+  int         dispatched_groups;
+  int         dispatched_at_reset;
+  int         accepted_groups;
+  int         discarded_groups;
+  int         mispredicts_seen;
+  int         resolves_seen;
+  int         retired_ops;
+  bit         previous_hold_valid;
+  dispatch_t  previous_dispatch;
+  bit         previous_mispredict;
+
+  // Register port
+  bit         reg_busy;
+  realtime    reg_ack_time;
+  int         reg_ack_cycle;
+  bit         reg_aborted;
+  bit         reg_ack_previous;
+  logic [31:0] reg_rdata_previous;
+  int         reg_reset_cycles;
+
+  //--------------------------------------------------------------------------
+  // Reporting
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL cycle %0d test %s: %s", cycle, test_name, message);
+    if (!keep_going || error_count >= 20) begin
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    if (error_count == 0 || keep_going) begin
+      $display("%s", message);
+    end
+  endfunction
+
+  function automatic string group_text(group_t g);
+    string text;
+    text = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!g.lane_valid[lane]) begin
+        text = {text, $sformatf(" L%0d:-", lane)};
+        continue;
+      end
+      text = {text, $sformatf(" L%0d:", lane)};
+      for (int source = 0; source < 3; source++) begin
+        int k;
+        k = 3 * lane + source;
+        if (g.src_valid[k]) begin
+          text = {text, $sformatf("%s%0d,", g.src_arch[6 * k + 5] ? "f" : "x", g.src_arch[6 * k +: 5])};
+        end else begin
+          text = {text, "_,"};
+        end
+      end
+      if (g.dst_valid[lane]) begin
+        text = {text, $sformatf(">%s%0d", g.dst_arch[6 * lane + 5] ? "f" : "x", g.dst_arch[6 * lane +: 5])};
+      end
+      if (g.branch[lane]) begin
+        text = {text, " br"};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string lane_text(dispatch_t d);
+    string text;
+    text = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!d.lane_valid[lane]) begin
+        text = {text, $sformatf(" L%0d:-", lane)};
+        continue;
+      end
+      text = {text, $sformatf(" L%0d:", lane)};
+      for (int source = 0; source < 3; source++) begin
+        int k;
+        k = 3 * lane + source;
+        if (d.src_valid[k]) begin
+          text = {text, $sformatf("%s%0d,", d.src_fp[k] ? "f" : "x", d.src_tag[7 * k +: 7])};
+        end else begin
+          text = {text, "_,"};
+        end
+      end
+      if (d.dst_valid[lane]) begin
+        text = {text, $sformatf(">%s%0d", d.dst_fp[lane] ? "f" : "x", d.dst_tag[7 * lane +: 7])};
+      end
+    end
+    if (d.ckpt_valid) begin
+      text = {text, $sformatf(" ckpt%0d", d.ckpt_id)};
+    end
+    if (d.eliminated != 0) begin
+      text = {text, $sformatf(" elim%b", d.eliminated)};
+    end
+    return text;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Scoreboard model
+
+  function automatic void check_ownership(string where);
+    int seen [2][128];
+    for (int c = 0; c < 2; c++) begin
+      for (int t = 0; t < 128; t++) begin
+        seen[c][t] = 0;
+      end
+    end
+    for (int a = 0; a < 64; a++) begin
+      seen[a / 32][retire_map[a]]++;
+    end
+    foreach (inflight[i]) begin
+      if (inflight[i].has_dst) begin
+        seen[inflight[i].arch[5]][inflight[i].tag]++;
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (free_tail[c] - free_head[c] < 0 || free_tail[c] - free_head[c] > 96) begin
+        fail($sformatf("%s: class %0d free list holds %0d tags", where, c, free_tail[c] - free_head[c]));
+      end
+      for (int s = free_head[c]; s < free_tail[c]; s++) begin
+        seen[c][free_slot[c][s % FREE_SLOTS]]++;
+      end
+      for (int t = 0; t < 128; t++) begin
+        if (seen[c][t] != 1) begin
+          fail($sformatf("%s: %s tag %0d is mapped, free or in flight %0d times", where, c != 0 ? "fp" : "int", t, seen[c][t]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void model_rebuild();
+    bit mapped [2][128];
+    int count;
+    for (int c = 0; c < 2; c++) begin
+      for (int t = 0; t < 128; t++) begin
+        mapped[c][t] = 0;
+      end
+    end
+    for (int a = 0; a < 64; a++) begin
+      spec_map[a] = retire_map[a];
+      mapped[a / 32][retire_map[a]] = 1;
+    end
+    for (int c = 0; c < 2; c++) begin
+      count = 0;
+      for (int t = 0; t < 128; t++) begin
+        if (!mapped[c][t]) begin
+          free_slot[c][count] = t[6:0];
+          count++;
+        end
+      end
+      free_head[c] = 0;
+      free_tail[c] = count;
+    end
+    for (int k = 0; k < NUM_CHECKPOINTS; k++) begin
+      ckpt_allocated[k] = 0;
+      ckpt_released[k] = 0;
+    end
+    ckpt_alloc_ptr = 0;
+    ckpt_oldest_ptr = 0;
+    ckpt_count = 0;
+    inflight.delete();
+    check_ownership("after rebuild");
+  endfunction
+
+  function automatic void model_reset();
+    for (int a = 0; a < 64; a++) begin
+      retire_map[a] = 7'(a % 32);
+    end
+    model_rebuild();
+  endfunction
+
+  function automatic dispatch_t model_rename(group_t g);
+    dispatch_t d;
+    int need [2];
+    int branch_lane;
+    d = '0;
+    need[0] = 0;
+    need[1] = 0;
+    branch_lane = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (g.lane_valid[lane] && g.dst_valid[lane]) begin
+        need[g.dst_arch[6 * lane + 5]]++;
+      end
+      if (g.lane_valid[lane] && g.branch[lane]) begin
+        if (branch_lane >= 0) begin
+          fail("bench sent a group with two branches");
+        end
+        branch_lane = lane;
+      end
+    end
+
+    // Resources the unit must have had
+    for (int c = 0; c < 2; c++) begin
+      if (need[c] > free_tail[c] - free_head[c]) begin
+        fail($sformatf("group renamed with %0d %s destinations while the free list holds %0d tags",
+                       need[c], c != 0 ? "fp" : "int", free_tail[c] - free_head[c]));
+      end
+    end
+    if (branch_lane >= 0 && ckpt_count >= NUM_CHECKPOINTS) begin
+      fail($sformatf("branch group renamed while all %0d checkpoints are allocated", NUM_CHECKPOINTS));
+    end
+
+    // Rename lane by lane
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!g.lane_valid[lane]) begin
+        continue;
+      end
+      d.lane_valid[lane] = 1;
+      for (int source = 0; source < 3; source++) begin
+        int k;
+        logic [5:0] arch;
+        k = 3 * lane + source;
+        arch = g.src_arch[6 * k +: 6];
+        if (g.src_valid[k]) begin
+          d.src_valid[k] = 1;
+          d.src_fp[k] = arch[5];
+          d.src_tag[7 * k +: 7] = spec_map[arch];
+        end
+      end
+      if (g.dst_valid[lane]) begin
+        logic [5:0] arch;
+        int c;
+        arch = g.dst_arch[6 * lane +: 6];
+        c = int'(arch[5]);
+        d.dst_valid[lane] = 1;
+        d.dst_fp[lane] = arch[5];
+        d.dst_tag[7 * lane +: 7] = free_slot[c][free_head[c] % FREE_SLOTS];
+        free_head[c]++;
+        spec_map[arch] = d.dst_tag[7 * lane +: 7];
+      end
+      if (lane == branch_lane) begin
+        d.ckpt_valid = 1;
+        d.ckpt_id = 5'(ckpt_alloc_ptr);
+        for (int a = 0; a < 64; a++) begin
+          ckpt_map[ckpt_alloc_ptr][a] = spec_map[a];
+        end
+        ckpt_head[ckpt_alloc_ptr][0] = free_head[0];
+        ckpt_head[ckpt_alloc_ptr][1] = free_head[1];
+        ckpt_allocated[ckpt_alloc_ptr] = 1;
+        ckpt_released[ckpt_alloc_ptr] = 0;
+        ckpt_cycle[ckpt_alloc_ptr] = cycle;
+        ckpt_alloc_ptr = (ckpt_alloc_ptr + 1) % NUM_CHECKPOINTS;
+        ckpt_count++;
+      end
+    end
+    return d;
+  endfunction
+
+  function automatic void record_ops(group_t g, dispatch_t d);
+    op_t op;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!d.lane_valid[lane]) begin
+        continue;
+      end
+      if (d.dst_valid[lane] || (d.ckpt_valid && g.branch[lane])) begin
+        op = '0;
+        op.arch = g.dst_arch[6 * lane +: 6];
+        op.tag = d.dst_tag[7 * lane +: 7];
+        op.has_dst = d.dst_valid[lane];
+        op.is_branch = d.ckpt_valid && g.branch[lane];
+        op.ckpt = d.ckpt_id;
+        op.cycle = cycle;
+        inflight.push_back(op);
+        if (op.has_dst) begin
+          recent_dst[$urandom_range(5, 0)] = op.arch;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void model_retire(op_t op);
+    logic [6:0] old_tag;
+    int c;
+    c = int'(op.arch[5]);
+    old_tag = retire_map[op.arch];
+    retire_map[op.arch] = op.tag;
+    if (free_tail[c] - free_head[c] >= 96) begin
+      fail($sformatf("scoreboard free list overflow on retire of %s%0d", c != 0 ? "f" : "x", op.arch[4:0]));
+    end
+    free_slot[c][free_tail[c] % FREE_SLOTS] = old_tag;
+    free_tail[c]++;
+    retired_ops++;
+  endfunction
+
+  function automatic int branch_op_index(logic [4:0] id);
+    foreach (inflight[i]) begin
+      if (inflight[i].is_branch && inflight[i].ckpt == id && !inflight[i].resolved) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit resolvable(int id);
+    return ckpt_allocated[id] && !ckpt_released[id] && ckpt_cycle[id] < cycle - resolve_min_age + 1;
+  endfunction
+
+  function automatic void model_resolve(logic [4:0] id, bit mispredict);
+    int index;
+    int kept;
+    if (!ckpt_allocated[id] || ckpt_released[id]) begin
+      fail($sformatf("bench resolved checkpoint %0d, which the scoreboard does not hold", id));
+      return;
+    end
+    index = branch_op_index(id);
+    if (index < 0) begin
+      fail($sformatf("bench resolved checkpoint %0d without an unresolved branch op", id));
+      return;
+    end
+    inflight[index].resolved = 1;
+    resolves_seen++;
+    if (!mispredict) begin
+      ckpt_released[id] = 1;
+      while (ckpt_count > 0 && ckpt_released[ckpt_oldest_ptr]) begin
+        ckpt_allocated[ckpt_oldest_ptr] = 0;
+        ckpt_released[ckpt_oldest_ptr] = 0;
+        ckpt_oldest_ptr = (ckpt_oldest_ptr + 1) % NUM_CHECKPOINTS;
+        ckpt_count--;
+      end
+      return;
+    end
+
+    // Restore the map and heads, release this checkpoint and every younger one
+    mispredicts_seen++;
+    while (inflight.size() > index + 1) begin
+      void'(inflight.pop_back());
+    end
+    for (int a = 0; a < 64; a++) begin
+      spec_map[a] = ckpt_map[id][a];
+    end
+    free_head[0] = ckpt_head[id][0];
+    free_head[1] = ckpt_head[id][1];
+    kept = (int'(id) - ckpt_oldest_ptr + NUM_CHECKPOINTS) % NUM_CHECKPOINTS;
+    for (int step = 0; step < ckpt_count - kept; step++) begin
+      ckpt_allocated[(int'(id) + step) % NUM_CHECKPOINTS] = 0;
+      ckpt_released[(int'(id) + step) % NUM_CHECKPOINTS] = 0;
+    end
+    ckpt_count = kept;
+    ckpt_alloc_ptr = int'(id);
+    check_ownership($sformatf("after restore of checkpoint %0d", id));
+  endfunction
+
+  function automatic int free_count(int c);
+    return free_tail[c] - free_head[c];
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Stimulus
+
+  function automatic logic [5:0] pick_arch(int want_fp, bit use_recent);
+    logic [5:0] arch;
+    for (int tries = 0; tries < 64; tries++) begin
+      if (use_recent && $urandom_range(1, 0) == 1) begin
+        arch = recent_dst[$urandom_range(5, 0)];
+      end else begin
+        arch = 6'($urandom_range(63, 0));
+      end
+      if (want_fp >= 0) begin
+        arch[5] = want_fp[0];
+      end
+      if (!dst_exclude[arch]) begin
+        return arch;
+      end
+    end
+    return 6'd1;
+  endfunction
+
+  function automatic group_t random_group();
+    group_t g;
+    int dense_class;
+    int dense_count;
+    int lanes [$];
+    g = group_t'({$urandom(), $urandom(), $urandom(), $urandom()});
+    g.branch = '0;
+    g.move = '0;
+    dense_class = ($urandom_range(99, 0) < fp_pct) ? 1 : 0;
+    dense_count = $urandom_range(4, 3);
+    if ($urandom_range(99, 0) < dense_pct) begin
+      g.lane_valid = 4'hF;
+      g.dst_valid = 4'hF;
+      for (int lane = 0; lane < 4; lane++) begin
+        g.dst_arch[6 * lane +: 6] = pick_arch(lane < dense_count ? dense_class : 1 - dense_class, 0);
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        g.lane_valid[lane] = $urandom_range(99, 0) < lane_pct;
+        g.dst_valid[lane] = $urandom_range(99, 0) < dst_pct;
+        g.dst_arch[6 * lane +: 6] = pick_arch(($urandom_range(99, 0) < fp_pct) ? 1 : 0, 0);
+      end
+    end
+    for (int k = 0; k < 12; k++) begin
+      g.src_valid[k] = $urandom_range(99, 0) < 60;
+      if (g.src_valid[k]) begin
+        g.src_arch[6 * k +: 6] = pick_arch(-1, 1);
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (g.lane_valid[lane]) begin
+        lanes.push_back(lane);
+      end
+    end
+    if (lanes.size() > 0 && $urandom_range(99, 0) < branch_pct) begin
+      g.branch[lanes[$urandom_range(lanes.size() - 1, 0)]] = 1;
+    end
+    return g;
+  endfunction
+
+  function automatic sent_t make_sent(group_t g);
+    sent_t s;
+    s = '0;
+    s.group = g;
+    group_number++;
+    s.number = group_number;
+    return s;
+  endfunction
+
+  function automatic bit drained();
+    foreach (send_fifo[i]) begin
+      if (!send_fifo[i].wrong_path) begin
+        return 0;
+      end
+    end
+    if (offer_valid && !offer.wrong_path) begin
+      return 0;
+    end
+    foreach (accepted_q[i]) begin
+      if (!accepted_q[i].wrong_path) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Take retirable ops from the front of the in-flight list
+  function automatic void take_retires(int lanes_wanted);
+    while (inflight.size() > 0 && retiring.size() < lanes_wanted) begin
+      if (inflight[0].is_branch && !inflight[0].resolved) begin
+        break;
+      end
+      if (inflight[0].cycle >= cycle) begin
+        break;
+      end
+      if (!inflight[0].has_dst) begin
+        void'(inflight.pop_front());
+        continue;
+      end
+      retiring.push_back(inflight.pop_front());
+    end
+  endfunction
+
+  function automatic void drive_retires(logic [3:0] lanes);
+    int next;
+    retire_valid = '0;
+    retire_dst_arch = 24'($urandom());
+    retire_dst_tag = 28'($urandom());
+    next = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane] && next < retiring.size()) begin
+        retire_valid[lane] = 1;
+        retire_dst_arch[6 * lane +: 6] = retiring[next].arch;
+        retire_dst_tag[7 * lane +: 7] = retiring[next].tag;
+        next++;
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] spread_lanes(int count, bit sparse);
+    logic [3:0] lanes;
+    lanes = '0;
+    if (!sparse || count == 0 || count == 4) begin
+      for (int lane = 0; lane < count; lane++) begin
+        lanes[lane] = 1;
+      end
+      return lanes;
+    end
+    while ($countones(lanes) < count) begin
+      lanes[$urandom_range(3, 0)] = 1;
+    end
+    return lanes;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Directed case player
+
+  function automatic void player_step();
+    logic [255:0] word;
+    logic [7:0] opcode;
+    logic [7:0] flags;
+    logic [15:0] argument;
+    while (case_active) begin
+      if (case_pc >= case_length) begin
+        fail($sformatf("case %s runs past its end", case_name));
+        case_active = 0;
+        return;
+      end
+      word = case_mem[case_pc];
+      opcode = word[255:248];
+      flags = word[247:240];
+      argument = word[239:224];
+      case (opcode)
+        OP_GROUP: begin
+          sent_t s;
+          if (case_mem[case_pc + 1][255:248] != OP_EXPECT) begin
+            fail($sformatf("case %s: group record %0d has no expected record", case_name, case_pc));
+          end
+          s = make_sent(group_t'(word[123:0]));
+          s.expected = dispatch_t'(case_mem[case_pc + 1][157:0]);
+          s.has_expected = 1;
+          s.wrong_path = flags[0];
+          send_fifo.push_back(s);
+          case_pc += 2;
+        end
+        OP_RETIRE: begin
+          if (flags[1] && !drained()) begin
+            return;
+          end
+          directed_retire(word[55:0]);
+          case_pc++;
+          return;
+        end
+        OP_RESOLVE: begin
+          if (flags[1] && !drained()) begin
+            return;
+          end
+          if (flags[2]) begin
+            // Hold dispatch_ready low for the record's cycles and until a wrong-path group waits on the pins
+            if (case_held_phase == 0) begin
+              case_held_phase = 1;
+              case_held_wait = 0;
+              ready_override = 0;
+            end
+            case_held_wait++;
+            if (!dispatch_valid || case_held_wait <= int'(argument)) begin
+              if (case_held_wait > 40 + int'(argument)) begin
+                fail($sformatf("case %s: no wrong-path group reached the pins with dispatch_ready low", case_name));
+              end
+              return;
+            end
+            case_held_phase = 0;
+            ready_override = -1;
+            ready_force_high = 1;
+          end
+          directed_resolve_valid = 1;
+          directed_resolve_mispredict = word[5];
+          directed_resolve_id = word[4:0];
+          if (!resolvable(int'(word[4:0]))) begin
+            fail($sformatf("case %s: resolve of checkpoint %0d, which the scoreboard cannot resolve now", case_name, word[4:0]));
+          end
+          case_pc++;
+          return;
+        end
+        OP_IDLE: begin
+          if (case_idle_left == 0) begin
+            case_idle_left = int'(argument);
+          end
+          case_idle_left--;
+          if (case_idle_left == 0) begin
+            case_pc++;
+          end
+          return;
+        end
+        OP_HOLD: begin
+          hold_ready_cycles = int'(argument);
+          case_pc++;
+        end
+        OP_DRAIN: begin
+          if (!drained()) begin
+            return;
+          end
+          case_pc++;
+        end
+        OP_END: begin
+          case_active = 0;
+          return;
+        end
+        default: begin
+          fail($sformatf("case %s: unknown record %h at %0d", case_name, opcode, case_pc));
+          case_active = 0;
+          return;
+        end
+      endcase
+    end
+  endfunction
+
+  function automatic void directed_retire(logic [55:0] fields);
+    logic [3:0] lanes;
+    lanes = fields[3:0];
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [5:0] arch;
+      logic [6:0] tag;
+      if (!lanes[lane]) begin
+        continue;
+      end
+      arch = fields[4 + 6 * lane +: 6];
+      tag = fields[28 + 7 * lane +: 7];
+      while (inflight.size() > 0 && !inflight[0].has_dst && inflight[0].resolved) begin
+        void'(inflight.pop_front());
+      end
+      if (inflight.size() == 0 || !inflight[0].has_dst || inflight[0].arch != arch || inflight[0].tag != tag ||
+          (inflight[0].is_branch && !inflight[0].resolved) || inflight[0].cycle >= cycle) begin
+        fail($sformatf("case %s: retire lane %0d (%s%0d on tag %0d) is not the oldest retirable op in the scoreboard (%s)",
+                       case_name, lane, arch[5] ? "f" : "x", arch[4:0], tag,
+                       inflight.size() == 0 ? "none in flight" :
+                       $sformatf("oldest %s%0d on tag %0d, dispatched at %0d", inflight[0].arch[5] ? "f" : "x",
+                                 inflight[0].arch[4:0], inflight[0].tag, inflight[0].cycle)));
+        return;
+      end
+      retiring.push_back(inflight.pop_front());
+    end
+    directed_retire_valid = 1;
+    directed_retire_lanes = lanes;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // One core cycle: drive at the falling edge, sample before the rising edge
+
+  function automatic void drive_cycle();
+    bit allow_side;
+    cycle++;
+    retiring.delete();
+    directed_retire_valid = 0;
+    directed_resolve_valid = 0;
+
+    // Resets requested by the test
+    if (core_reset_request == 1) begin
+      core_rst_n = 0;
+      core_reset_request = 0;
+    end else if (core_reset_request == -1) begin
+      core_rst_n = 1;
+      core_reset_request = 0;
+    end
+
+    if (case_active && core_rst_n) begin
+      player_step();
+    end
+
+    // Retire and resolve stop from the second cycle after the flush rises, and during reset
+    allow_side = core_rst_n && !core_reset_active && !halted &&
+                 !(flush_active && cycle >= flush_rise_cycle + 2);
+
+    // Decode offer
+    if (!core_rst_n) begin
+      offer_valid = 0;
+    end else if (!offer_valid) begin
+      if (send_fifo.size() > 0) begin
+        offer = send_fifo.pop_front();
+        offer_valid = 1;
+      end else if (traffic_random && $urandom_range(99, 0) < decode_pct) begin
+        offer = make_sent(random_group());
+        offer_valid = 1;
+      end
+    end
+    if (offer_valid) begin
+      decode_valid = 1;
+      {decode_move, decode_branch, decode_dst_valid, decode_dst_arch, decode_src_valid, decode_src_arch,
+       decode_lane_valid} = offer.group;
+    end else begin
+      decode_valid = 0;
+      {decode_branch, decode_dst_valid, decode_dst_arch, decode_src_valid, decode_src_arch, decode_lane_valid} =
+        120'({$urandom(), $urandom(), $urandom(), $urandom()});
+      decode_move = '0;
+    end
+
+    // Retire
+    retire_valid = '0;
+    retire_dst_arch = 24'($urandom());
+    retire_dst_tag = 28'($urandom());
+    if (allow_side) begin
+      if (directed_retire_valid) begin
+        drive_retires(directed_retire_lanes);
+      end else if (retire_enable && $urandom_range(99, 0) < retire_pct) begin
+        int wanted;
+        wanted = retire_full ? retire_max : $urandom_range(retire_max, 1);
+        take_retires(wanted);
+        drive_retires(spread_lanes(retiring.size(), retire_sparse && $urandom_range(1, 0) == 1));
+      end
+    end else begin
+      retiring.delete();
+    end
+
+    // Resolve
+    resolve_valid = 0;
+    resolve_mispredict = $urandom_range(1, 0) == 1;
+    resolve_ckpt_id = 5'($urandom());
+    if (allow_side) begin
+      if (directed_resolve_valid) begin
+        resolve_valid = 1;
+        resolve_mispredict = directed_resolve_mispredict;
+        resolve_ckpt_id = directed_resolve_id;
+      end else if (schedule_resolves && cycle >= schedule_base && cycle < schedule_base + 3) begin
+        resolve_valid = 1;
+        resolve_mispredict = schedule_mispredict;
+        resolve_ckpt_id = 5'(schedule_ids[cycle - schedule_base]);
+      end else if (forced_resolve_valid) begin
+        resolve_valid = 1;
+        resolve_mispredict = forced_resolve_mispredict;
+        resolve_ckpt_id = forced_resolve_id;
+        forced_resolve_valid = 0;
+      end else if (resolve_enable) begin
+        random_resolve();
+      end
+    end
+
+    // Dispatch ready
+    if (ready_force_high > 0) begin
+      dispatch_ready = 1;
+      ready_force_high--;
+    end else if (ready_override >= 0) begin
+      dispatch_ready = ready_override[0];
+    end else if (hold_ready_cycles > 0) begin
+      dispatch_ready = 0;
+      hold_ready_cycles--;
+    end else begin
+      case (ready_mode)
+        1: dispatch_ready = $urandom_range(99, 0) >= ready_low_pct;
+        2: dispatch_ready = !dispatch_ready ? 1'b1 : ($urandom_range(99, 0) >= ready_low_pct);
+        default: dispatch_ready = 1;
+      endcase
+    end
+  endfunction
+
+  function automatic void random_resolve();
+    int candidates [$];
+    int pick;
+    bit mispredict;
+    for (int step = 0; step < ckpt_count; step++) begin
+      int id;
+      id = (ckpt_oldest_ptr + step) % NUM_CHECKPOINTS;
+      if (resolvable(id)) begin
+        candidates.push_back(id);
+      end
+    end
+    if (candidates.size() == 0) begin
+      nested_pending = 0;
+      return;
+    end
+
+    // A second mispredict of an older checkpoint lands during the restore
+    if (nested_pending > 0) begin
+      nested_pending--;
+      if (nested_pending == 0 && candidates.size() > 0) begin
+        resolve_valid = 1;
+        resolve_mispredict = 1;
+        resolve_ckpt_id = 5'(candidates[$urandom_range(candidates.size() - 1, 0)]);
+        return;
+      end
+    end
+    if ($urandom_range(99, 0) >= resolve_pct) begin
+      return;
+    end
+    if ($urandom_range(99, 0) < 70) begin
+      pick = candidates[0];
+    end else begin
+      pick = candidates[$urandom_range(candidates.size() - 1, 0)];
+    end
+    mispredict = $urandom_range(99, 0) < mispredict_pct;
+    resolve_valid = 1;
+    resolve_mispredict = mispredict;
+    resolve_ckpt_id = 5'(pick);
+    if (mispredict && $urandom_range(99, 0) < nested_pct) begin
+      nested_pending = $urandom_range(2, 1);
+    end
+  endfunction
+
+  function automatic void check_quiet(string where);
+    if (decode_ready) begin
+      fail($sformatf("decode_ready high %s", where));
+    end
+    if (dispatch_valid) begin
+      fail($sformatf("dispatch_valid high %s", where));
+    end
+    if (flush_req) begin
+      fail($sformatf("flush_req high %s", where));
+    end
+    if (fault_uncorrectable) begin
+      fail($sformatf("fault_uncorrectable high %s", where));
+    end
+  endfunction
+
+  function automatic dispatch_t pins_dispatch();
+    dispatch_t d;
+    d.lane_valid = dispatch_lane_valid;
+    d.src_tag = dispatch_src_tag;
+    d.src_valid = dispatch_src_valid;
+    d.src_fp = dispatch_src_fp;
+    d.dst_tag = dispatch_dst_tag;
+    d.dst_valid = dispatch_dst_valid;
+    d.dst_fp = dispatch_dst_fp;
+    d.ckpt_valid = dispatch_ckpt_valid;
+    d.ckpt_id = dispatch_ckpt_id;
+    d.eliminated = dispatch_eliminated;
+    return d;
+  endfunction
+
+  function automatic void sample_cycle();
+    dispatch_t seen;
+    bit decode_fire;
+    bit dispatch_fire;
+    bit mispredict_now;
+    bit quiet_window;
+    seen = pins_dispatch();
+    decode_fire = decode_valid && decode_ready;
+    dispatch_fire = dispatch_valid && dispatch_ready;
+    mispredict_now = resolve_valid && resolve_mispredict;
+
+    // Core reset bookkeeping
+    if (!core_rst_n && !core_reset_active) begin
+      core_reset_active = 1;
+      core_reset_fall_cycle = cycle;
+      note($sformatf("[%0d] core_rst_n asserted", cycle));
+    end
+    if (core_rst_n && core_reset_active) begin
+      core_reset_active = 0;
+      core_rebuilding = 1;
+      core_release_cycle = cycle;
+      core_release_time = $realtime;
+      accepted_q.delete();
+      previous_hold_valid = 0;
+      flush_active = 0;
+      flush_previous = 0;
+      waiting_ready_after_flush = 0;
+      restore_armed = 0;
+      restore_tracking = 0;
+      halted = 0;
+      nested_pending = 0;
+      schedule_resolves = 0;
+      forced_resolve_valid = 0;
+      model_reset();
+      dispatched_at_reset = dispatched_groups;
+      note($sformatf("[%0d] core_rst_n released", cycle));
+    end
+
+    // Groups handed out before the synchronizer acts are lost with the reset
+    if (core_reset_active) begin
+      if (cycle >= core_reset_fall_cycle + 4) begin
+        check_quiet("in core reset");
+      end
+      accepted_q.delete();
+      if (decode_fire) begin
+        offer_valid = 0;
+      end
+      -> cycle_done;
+      return;
+    end
+    if (core_rebuilding) begin
+      if (!decode_ready) begin
+        check_quiet("in the reset rebuild");
+        -> cycle_done;
+        return;
+      end
+      core_rebuilding = 0;
+      reset_rebuild_cycles = cycle - core_release_cycle;
+      last_dispatch_cycle = cycle;
+      note($sformatf("[%0d] decode_ready high %0d cycles after core reset release", cycle, reset_rebuild_cycles));
+    end
+
+    // A group held on the pins stays until taken, unless a mispredict or flush clears it
+    if (previous_hold_valid && !previous_mispredict && !flush_req) begin
+      if (!dispatch_valid) begin
+        fail("dispatch_valid fell while the group was not taken");
+      end else if (seen != previous_dispatch) begin
+        fail($sformatf("held dispatch group changed:\n  was %s\n  now %s", lane_text(previous_dispatch), lane_text(seen)));
+      end
+    end
+    previous_hold_valid = dispatch_valid && !dispatch_ready;
+    previous_dispatch = seen;
+    previous_mispredict = mispredict_now;
+
+    if (flush_req && dispatch_valid) begin
+      fail("dispatch_valid high while flush_req is high");
+    end
+    if (flush_active && flush_req && cycle >= flush_rise_cycle + 2 && decode_ready) begin
+      fail("decode_ready high during recovery");
+    end
+    if (fault_uncorrectable && !fault_allowed) begin
+      fail("fault_uncorrectable raised");
+    end
+    if (fault_uncorrectable && !halted) begin
+      halted = 1;
+      note($sformatf("[%0d] fault_uncorrectable raised, unit halted", cycle));
+    end
+    if (halted && (decode_ready || dispatch_valid)) begin
+      fail("unit not halted after fault_uncorrectable");
+    end
+
+    // Dispatch
+    if (dispatch_fire) begin
+      if (accepted_q.size() == 0) begin
+        fail($sformatf("dispatched a group that was never accepted or was discarded:%s", lane_text(seen)));
+      end else begin
+        sent_t s;
+        dispatch_t expected;
+        s = accepted_q.pop_front();
+        expected = model_rename(s.group);
+        if (s.has_expected && s.expected != expected) begin
+          fail($sformatf("reference model and scoreboard disagree on group %0d of case %s:\n  model      %s\n  scoreboard %s",
+                         s.number, case_name, lane_text(s.expected), lane_text(expected)));
+        end
+        if (seen != expected) begin
+          fail($sformatf("group %0d dispatched wrong:\n  expected %s\n  seen     %s", s.number, lane_text(expected), lane_text(seen)));
+        end
+        record_ops(s.group, expected);
+        dispatched_groups++;
+        last_dispatch_cycle = cycle;
+        if (restore_tracking && s.restore_probe) begin
+          int measured;
+          measured = cycle - 2 - restore_cycle;
+          restore_tracking = 0;
+          restore_samples++;
+          if (measured > restore_worst) begin
+            restore_worst = measured;
+          end
+          if (measured > 4) begin
+            note($sformatf("[%0d] restore took %0d cycles: mispredict at %0d (previous at %0d), group accepted at %0d",
+                           cycle, measured, restore_cycle, previous_restore_cycle, s.accepted_cycle));
+          end
+          if (measured > RESTORE_LIMIT) begin
+            fail($sformatf("restore took %0d cycles (mispredict at %0d, first correct-path group at the pins at %0d), limit %0d",
+                           measured, restore_cycle, cycle, RESTORE_LIMIT));
+          end
+        end
+      end
+    end
+    if (restore_tracking && !dispatch_ready) begin
+      restore_tracking = 0;
+    end
+
+    // Retire
+    foreach (retiring[i]) begin
+      model_retire(retiring[i]);
+    end
+
+    // Resolve, dropped from the first flush cycle
+    begin
+      bit new_mispredict;
+      new_mispredict = 0;
+      if (resolve_valid && !flush_req && !flush_active) begin
+        model_resolve(resolve_ckpt_id, resolve_mispredict);
+        if (resolve_mispredict) begin
+          new_mispredict = 1;
+          discarded_groups += accepted_q.size();
+          accepted_q.delete();
+          while (send_fifo.size() > 0 && send_fifo[0].wrong_path) begin
+            void'(send_fifo.pop_front());
+          end
+          if (offer_valid && offer.wrong_path) begin
+            offer_valid = 0;
+          end
+        end
+      end
+      if (new_mispredict) begin
+        previous_restore_cycle = restore_cycle;
+        restore_armed = 1;
+        restore_tracking = 0;
+        restore_cycle = cycle;
+      end else if (restore_armed) begin
+        restore_armed = 0;
+        if (cycle == restore_cycle + 1 && offer_valid && dispatch_ready) begin
+          offer.restore_probe = 1;
+          restore_tracking = 1;
+        end
+      end
+    end
+
+    // Flush
+    if (flush_req && !flush_previous) begin
+      flush_rise_cycle = cycle;
+      flush_active = 1;
+      recoveries_seen++;
+      note($sformatf("[%0d] flush_req rose (recovery %0d)", cycle, recoveries_seen));
+      if (recoveries_allowed <= 0) begin
+        fail("flush_req rose without a fault to recover from");
+      end
+      recoveries_allowed--;
+      discarded_groups += accepted_q.size();
+      accepted_q.delete();
+      restore_tracking = 0;
+      restore_armed = 0;
+      nested_pending = 0;
+    end
+    if (!flush_req && flush_previous) begin
+      flush_active = 0;
+      waiting_ready_after_flush = 1;
+      accepted_q.delete();
+      model_rebuild();
+      note($sformatf("[%0d] flush_req fell after %0d cycles", cycle, cycle - flush_rise_cycle));
+    end
+    if (waiting_ready_after_flush && decode_ready && !flush_req) begin
+      waiting_ready_after_flush = 0;
+      recovery_last = cycle - (flush_rise_cycle - 1);
+      if (recovery_last > recovery_worst) begin
+        recovery_worst = recovery_last;
+      end
+      note($sformatf("[%0d] decode_ready back, recovery took %0d cycles", cycle, recovery_last));
+      if (recovery_last > RECOVERY_LIMIT) begin
+        fail($sformatf("recovery took %0d cycles, limit %0d", recovery_last, RECOVERY_LIMIT));
+      end
+    end
+    flush_previous = flush_req;
+
+    // Decode
+    if (rate_counting && decode_valid) begin
+      rate_offered++;
+      if (decode_fire) begin
+        rate_accepted++;
+      end else if (rate_refusals_shown < 12) begin
+        rate_refusals_shown++;
+        note($sformatf("[%0d] decode refused with %0d int and %0d fp tags free, %0d checkpoints, %0d accepted waiting, %0d ops in flight",
+                       cycle, free_count(0), free_count(1), ckpt_count, accepted_q.size(), inflight.size()));
+      end
+    end
+    if (trace && decode_fire) begin
+      note($sformatf("[%0d] decode transfer of group %0d%s:%s", cycle, offer.number,
+                     (mispredict_now || flush_req) ? " (dropped)" : "", group_text(offer.group)));
+    end
+    if (trace && dispatch_valid) begin
+      note($sformatf("[%0d] dispatch valid, ready %0d:%s", cycle, dispatch_ready, lane_text(seen)));
+    end
+    if (trace && resolve_valid) begin
+      note($sformatf("[%0d] resolve %0d%s", cycle, resolve_ckpt_id, resolve_mispredict ? " mispredict" : ""));
+    end
+    if (decode_fire) begin
+      if (!mispredict_now && !flush_req) begin
+        offer.accepted_cycle = cycle;
+        accepted_q.push_back(offer);
+        accepted_groups++;
+      end
+      offer_valid = 0;
+    end
+
+    // Progress
+    if (accepted_q.size() > 0 && dispatch_ready && cycle - last_dispatch_cycle > STUCK_CYCLES && !flush_active && !halted) begin
+      fail($sformatf("no group dispatched for %0d cycles with %0d accepted", STUCK_CYCLES, accepted_q.size()));
+    end
+    if (accepted_q.size() == 0) begin
+      last_dispatch_cycle = cycle;
+    end
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog: run too long");
+      $finish;
+    end
+    -> cycle_done;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Register port master on reg_clk
+
+  // With aligned set the caller is at a falling edge of reg_clk and the request starts there
+  task automatic reg_access(input bit write, input logic [3:0] address, input logic [31:0] data, input bit aligned,
+                            output logic [31:0] read_data);
+    int waited;
+    if (reg_busy) begin
+      fail("bench issued overlapping register accesses");
+    end
+    reg_busy = 1;
+    reg_aborted = 0;
+    read_data = '0;
+    if (!aligned) begin
+      @(negedge reg_clk);
+    end
+    if (!reg_rst_n) begin
+      reg_aborted = 1;
+      reg_busy = 0;
+      return;
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (!reg_rst_n) begin
+        reg_req = 0;
+        reg_aborted = 1;
+        reg_busy = 0;
+        return;
+      end
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("no reg_ack for a %s of address %0d", write ? "write" : "read", address));
+        reg_req = 0;
+        reg_busy = 0;
+        return;
+      end
+    end while (!reg_ack);
+    reg_ack_time = $realtime;
+    reg_ack_cycle = cycle;
+    read_data = reg_rdata;
+    reg_req = 0;
+    reg_write = $urandom_range(1, 0) == 1;
+    reg_addr = 4'($urandom());
+    reg_wdata = $urandom();
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (!reg_rst_n) begin
+        reg_aborted = 1;
+        reg_busy = 0;
+        return;
+      end
+      if (waited > REG_TIMEOUT) begin
+        fail("reg_ack stayed high after reg_req fell");
+        reg_busy = 0;
+        return;
+      end
+    end while (reg_ack);
+    reg_busy = 0;
+  endtask
+
+  task automatic reg_write_word(input logic [3:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1, address, data, 0, ignored);
+  endtask
+
+  task automatic reg_read_word(input logic [3:0] address, output logic [31:0] data);
+    reg_access(0, address, '0, 0, data);
+  endtask
+
+  task automatic reg_expect(input logic [3:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    if (data !== value) begin
+      fail($sformatf("%s: register %0d read %h, expected %h", what, address, data, value));
+    end
+  endtask
+
+  function automatic logic [31:0] inject_word(logic [2:0] target, logic [7:0] index);
+    return {1'b1, 20'b0, target, index};
+  endfunction
+
+  // Handshake rules seen from the master, checked between the edges of reg_clk
+  always @(posedge reg_clk) begin
+    #2.5;
+    if (!reg_rst_n) begin
+      reg_reset_cycles++;
+      if (reg_reset_cycles > 2 && reg_ack) begin
+        fail("reg_ack high during reg_rst_n");
+      end
+    end else begin
+      reg_reset_cycles = 0;
+      if (reg_ack && !reg_ack_previous && !reg_req) begin
+        fail("reg_ack rose without a request");
+      end
+      if (reg_ack && reg_ack_previous && reg_rdata !== reg_rdata_previous) begin
+        fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_previous, reg_rdata));
+      end
+      if (!reg_ack && reg_ack_previous && reg_req) begin
+        fail("reg_ack fell while reg_req was still high");
+      end
+    end
+    reg_ack_previous = reg_ack && reg_rst_n;
+    reg_rdata_previous = reg_rdata;
+  end
+
+  //--------------------------------------------------------------------------
+  // Test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_decode_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(decode_ready && !core_rebuilding && !flush_active && !waiting_ready_after_flush)) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("decode_ready not back within %0d cycles (%s)", limit, what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_request = 1;
+    wait_cycles(length);
+    core_reset_request = -1;
+    wait_cycles(1);
+  endtask
+
+  task automatic set_quiet_traffic();
+    traffic_random = 0;
+    ready_mode = 0;
+    ready_override = -1;
+    retire_enable = 1;
+    retire_pct = 100;
+    retire_max = 4;
+    retire_sparse = 0;
+    resolve_enable = 1;
+    resolve_pct = 100;
+    mispredict_pct = 0;
+    nested_pct = 0;
+    resolve_min_age = 1;
+  endtask
+
+  task automatic set_random_traffic();
+    traffic_random = 1;
+    retire_full = 0;
+    decode_pct = 85;
+    lane_pct = 85;
+    dst_pct = 70;
+    dense_pct = 20;
+    branch_pct = 25;
+    fp_pct = 40;
+    ready_mode = 0;
+    ready_low_pct = 0;
+    retire_enable = 1;
+    retire_pct = 80;
+    retire_max = 4;
+    retire_sparse = 1;
+    resolve_enable = 1;
+    resolve_pct = 50;
+    mispredict_pct = 0;
+    nested_pct = 0;
+    resolve_min_age = 1;
+  endtask
+
+  // Stop new groups and let every op in flight resolve and retire
+  task automatic quiesce(string what);
+    int waited;
+    traffic_random = 0;
+    mispredict_pct = 0;
+    resolve_enable = 1;
+    resolve_pct = 100;
+    retire_enable = 1;
+    retire_pct = 100;
+    waited = 0;
+    while (offer_valid || send_fifo.size() > 0 || accepted_q.size() > 0 || inflight.size() > 0 || case_active) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("could not drain (%s): %0d accepted, %0d in flight", what, accepted_q.size(), inflight.size()));
+        return;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic play_case(string name);
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < CASE_DEPTH; i++) begin
+      case_mem[i] = '0;
+    end
+    $readmemh(path, case_mem);
+    if (case_mem[0][255:248] != OP_HEADER || case_mem[0][31:0] != CASE_MAGIC || case_mem[0][247:240] != 8'd1) begin
+      fail($sformatf("case file %s missing or not in format 1", path));
+      return;
+    end
+    case_length = int'(case_mem[0][239:224]);
+    if (case_mem[case_length - 1][255:248] != OP_END) begin
+      fail($sformatf("case file %s is truncated", path));
+      return;
+    end
+    // Start every case from the reset state of the reference model
+    if (dispatched_groups != dispatched_at_reset) begin
+      core_reset(4);
+      wait_decode_ready(200, "before a case");
+    end
+    case_name = name;
+    case_pc = 1;
+    case_idle_left = 0;
+    case_held_phase = 0;
+    note($sformatf("[%0d] case %s: %0d records", cycle, name, case_length));
+    traffic_random = 0;
+    retire_enable = 0;
+    resolve_enable = 0;
+    ready_mode = 0;
+    case_active = 1;
+    for (int waited = 0; case_active; waited++) begin
+      @(cycle_done);
+      if (waited > 20000) begin
+        fail($sformatf("case %s stuck at record %0d", name, case_pc));
+        case_active = 0;
+      end
+    end
+    quiesce({"case ", name});
+    note($sformatf("[%0d] case %s done, %0d groups dispatched so far", cycle, name, dispatched_groups));
+    case_name = "";
+  endtask
+
+  task automatic expect_recovery_done(int limit, string what);
+    int waited;
+    waited = 0;
+    while (recoveries_allowed > 0 || flush_active || waiting_ready_after_flush) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("recovery did not complete (%s): allowed %0d, flush %0d", what, recoveries_allowed, flush_active));
+        return;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    play_case("dependency_chains");
+    play_case("retire_same_register");
+
+    set_random_traffic();
+    decode_pct = 95;
+    dense_pct = 50;
+    retire_pct = 100;
+    retire_full = 1;
+    retire_sparse = 0;
+    resolve_pct = 100;
+    branch_pct = 25;
+    rate_counting = 1;
+    rate_offered = 0;
+    rate_accepted = 0;
+    for (int block = 0; block < 6; block++) begin
+      wait_cycles(1000);
+      note($sformatf("[%0d] workload: %0d of %0d offered groups accepted, %0d dispatched", cycle, rate_accepted, rate_offered,
+               dispatched_groups));
+    end
+    rate_counting = 0;
+    quiesce("workload end");
+    if (rate_offered == 0) begin
+      fail("workload offered no groups");
+    end else begin
+      int percent;
+      percent = (100 * rate_accepted) / rate_offered;
+      $display("FIGURE rename_rate_pct %0d", percent);
+      if (rate_accepted != rate_offered) begin
+        fail($sformatf("rename rate below one group per cycle: %0d of %0d offered groups accepted", rate_accepted, rate_offered));
+      end
+    end
+  endtask
+
+  task automatic run_backpressure();
+    set_random_traffic();
+    decode_pct = 90;
+    ready_mode = 1;
+    ready_low_pct = 35;
+    note($sformatf("[%0d] backpressure: random dispatch_ready", cycle));
+    wait_cycles(1500);
+    ready_mode = 2;
+    ready_low_pct = 25;
+    note($sformatf("[%0d] backpressure: single-cycle drops", cycle));
+    wait_cycles(1500);
+    ready_mode = 1;
+    ready_low_pct = 80;
+    note($sformatf("[%0d] backpressure: long drops", cycle));
+    wait_cycles(800);
+    ready_mode = 0;
+    quiesce("backpressure end");
+    if (discarded_groups != 0) begin
+      fail($sformatf("%0d groups discarded without a mispredict", discarded_groups));
+    end
+    if (accepted_groups != dispatched_groups) begin
+      fail($sformatf("%0d groups accepted but %0d dispatched", accepted_groups, dispatched_groups));
+    end
+    note($sformatf("[%0d] backpressure: %0d groups accepted and dispatched once each", cycle, dispatched_groups));
+  endtask
+
+  task automatic wait_stall(string what, output bit stalled);
+    stalled = 0;
+    for (int waited = 0; waited < 2000; waited++) begin
+      @(cycle_done);
+      if (accepted_q.size() > 0 && cycle - last_dispatch_cycle > 30) begin
+        stalled = 1;
+        return;
+      end
+    end
+    fail($sformatf("%s: the unit never stalled", what));
+  endtask
+
+  task automatic run_exhaust();
+    bit stalled;
+    int need [2];
+    play_case("checkpoint_wrap");
+    play_case("free_list_wrap");
+
+    // Free-list exhaustion, each class
+    for (int c = 0; c < 2; c++) begin
+      set_random_traffic();
+      decode_pct = 100;
+      dense_pct = 100;
+      fp_pct = c != 0 ? 100 : 0;
+      branch_pct = 0;
+      retire_enable = 0;
+      note($sformatf("[%0d] exhaust: %s free list", cycle, c != 0 ? "fp" : "int"));
+      wait_stall(c != 0 ? "fp free list" : "int free list", stalled);
+      wait_cycles(20);
+      need[0] = 0;
+      need[1] = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (accepted_q[0].group.lane_valid[lane] && accepted_q[0].group.dst_valid[lane]) begin
+          need[accepted_q[0].group.dst_arch[6 * lane + 5]]++;
+        end
+      end
+      note($sformatf("[%0d] exhaust: stalled with %0d int and %0d fp tags free, next group needs %0d and %0d", cycle,
+               free_count(0), free_count(1), need[0], need[1]));
+      if (need[0] <= free_count(0) && need[1] <= free_count(1)) begin
+        fail("stalled although the free lists hold the tags of the next group");
+      end
+      traffic_random = 0;
+      retire_enable = 1;
+      retire_pct = 30;
+      wait_cycles(60);
+      if (cycle - last_dispatch_cycle > 50) begin
+        fail("no group dispatched after retires resumed");
+      end
+      quiesce("free-list exhaustion");
+    end
+
+    // Checkpoint exhaustion with a younger release that frees nothing
+    set_random_traffic();
+    decode_pct = 100;
+    dense_pct = 0;
+    dst_pct = 10;
+    branch_pct = 100;
+    resolve_enable = 0;
+    note($sformatf("[%0d] exhaust: checkpoints", cycle));
+    wait_stall("checkpoints", stalled);
+    if (ckpt_count != NUM_CHECKPOINTS) begin
+      fail($sformatf("stalled with %0d checkpoints allocated", ckpt_count));
+    end
+    traffic_random = 0;
+    begin
+      int younger;
+      int oldest;
+      oldest = ckpt_oldest_ptr;
+      younger = (ckpt_oldest_ptr + 5) % NUM_CHECKPOINTS;
+      force_resolve(younger, 0);
+      wait_cycles(30);
+      force_resolve(oldest, 0);
+      wait_cycles(30);
+    end
+    resolve_enable = 1;
+    resolve_pct = 60;
+    wait_cycles(100);
+    quiesce("checkpoint exhaustion");
+
+    // Mispredict while stalled on the free list
+    set_random_traffic();
+    decode_pct = 100;
+    dense_pct = 100;
+    fp_pct = 0;
+    branch_pct = 30;
+    retire_enable = 0;
+    resolve_enable = 0;
+    note($sformatf("[%0d] exhaust: mispredict during a free-list stall", cycle));
+    wait_stall("free list before a mispredict", stalled);
+    traffic_random = 0;
+    if (ckpt_count > 0) begin
+      force_resolve(ckpt_oldest_ptr, 1);
+    end else begin
+      fail("no checkpoint to mispredict during the stall");
+    end
+    wait_cycles(40);
+    retire_enable = 1;
+    resolve_enable = 1;
+    traffic_random = 1;
+    wait_cycles(200);
+    quiesce("mispredict during stall");
+  endtask
+
+  // Resolve one checkpoint from the test thread, through the next drive step
+  task automatic force_resolve(int id, bit mispredict);
+    int waited;
+    waited = 0;
+    while (!resolvable(id)) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("checkpoint %0d never became resolvable", id));
+        return;
+      end
+    end
+    forced_resolve_id = 5'(id);
+    forced_resolve_mispredict = mispredict;
+    forced_resolve_valid = 1;
+    while (forced_resolve_valid) begin
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic run_mispredict();
+    play_case("branch_every_lane");
+    play_case("nested_mispredicts");
+    play_case("mispredict_held_dispatch");
+
+    set_random_traffic();
+    decode_pct = 90;
+    branch_pct = 35;
+    resolve_pct = 60;
+    mispredict_pct = 30;
+    nested_pct = 30;
+    note($sformatf("[%0d] mispredict: random mispredicts, dispatch always ready", cycle));
+    wait_cycles(1500);
+    ready_mode = 1;
+    ready_low_pct = 30;
+    note($sformatf("[%0d] mispredict: random mispredicts under back-pressure", cycle));
+    wait_cycles(1500);
+    ready_mode = 0;
+    quiesce("mispredict end");
+    if (restore_samples == 0) begin
+      fail("no restore was measured");
+    end
+    note($sformatf("[%0d] mispredict: %0d mispredicts, %0d restores measured", cycle, mispredicts_seen, restore_samples));
+    $display("FIGURE restore_cycles %0d", restore_worst);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Recovery, parity, resets, register port and lockstep runs
+
+  int calibrated_delay;
+
+  task automatic inject(logic [2:0] target, logic [7:0] index);
+    reg_write_word(ADDR_INJECT, inject_word(target, index));
+    wait_cycles(10);
+  endtask
+
+  task automatic trigger_output_mismatch(string what);
+    recoveries_allowed++;
+    reg_write_word(ADDR_INJECT, inject_word(TARGET_CHECKER_OUTPUT, 8'd0));
+    expect_recovery_done(400, what);
+  endtask
+
+  // Offer one group with four writing lanes and return its decode transfer cycle
+  task automatic send_marker_group(output int transfer_cycle);
+    group_t g;
+    g = '0;
+    g.lane_valid = 4'hF;
+    g.dst_valid = 4'hF;
+    g.dst_arch = {6'd20, 6'd36, 6'd21, 6'd22};
+    g.src_valid = 12'hFFF;
+    g.src_arch = {12{6'd21}};
+    send_fifo.push_back(make_sent(g));
+    transfer_cycle = -1;
+    for (int waited = 0; waited < 200; waited++) begin
+      @(cycle_done);
+      if (!offer_valid && send_fifo.size() == 0) begin
+        transfer_cycle = cycle;
+        return;
+      end
+    end
+    fail("marker group was never accepted");
+  endtask
+
+  // Send branch groups and wait until they are dispatched
+  task automatic dispatch_branch_groups(int count, output int first_id);
+    group_t g;
+    int waited;
+    first_id = ckpt_alloc_ptr;
+    for (int i = 0; i < count; i++) begin
+      g = '0;
+      g.lane_valid = 4'b0011;
+      g.dst_valid = 4'b0011;
+      g.dst_arch = {12'd0, 6'(34 + i % 8), 6'(2 + i % 8)};
+      g.branch = 4'b0010;
+      send_fifo.push_back(make_sent(g));
+    end
+    waited = 0;
+    while (send_fifo.size() > 0 || offer_valid || accepted_q.size() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 500) begin
+        fail("branch groups were not dispatched");
+        return;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic send_group_writing(logic [5:0] arch);
+    group_t g;
+    g = '0;
+    g.lane_valid = 4'b0001;
+    g.dst_valid = 4'b0001;
+    g.dst_arch = {18'd0, arch};
+    send_fifo.push_back(make_sent(g));
+  endtask
+
+  task automatic run_recovery();
+    int transfer;
+    int first_id;
+    logic [31:0] data;
+    set_random_traffic();
+    mispredict_pct = 10;
+    wait_cycles(300);
+
+    // Output-bit mismatch with traffic running
+    note($sformatf("[%0d] recovery: checker output bit, traffic running", cycle));
+    trigger_output_mismatch("output bit");
+    wait_cycles(300);
+    quiesce("after output-bit recovery");
+    reg_expect(ADDR_MISMATCH, 32'd1, "MISMATCH_COUNT after one recovery");
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS after a recovery");
+
+    // Input-bit mismatch on an idle decode, which measures the mismatch delay
+    note($sformatf("[%0d] recovery: checker input bit", cycle));
+    inject(TARGET_CHECKER_INPUT, 8'd0);
+    recoveries_allowed++;
+    send_marker_group(transfer);
+    expect_recovery_done(400, "input bit");
+    calibrated_delay = flush_rise_cycle - transfer;
+    note($sformatf("[%0d] recovery: flush rose %0d cycles after the decode transfer", cycle, calibrated_delay));
+    quiesce("after input-bit recovery");
+    reg_expect(ADDR_MISMATCH, 32'd2, "MISMATCH_COUNT after two recoveries");
+
+    // Resolves at m-1, m and m+1 (mispredicts, then with a bad checkpoint row at m-1, then correct)
+    for (int round = 0; round < 3; round++) begin
+      int m_expected;
+      int ids [3];
+      note($sformatf("[%0d] recovery: resolves at m-1, m and m+1, round %0d", cycle, round));
+      resolve_enable = 0;
+      dispatch_branch_groups(5, first_id);
+      if (round == 1) begin
+        inject(TARGET_MAIN_CKPT, 8'd3);
+      end
+      dispatch_branch_groups(1, ids[0]);
+      ids[1] = (ids[0] + NUM_CHECKPOINTS - 2) % NUM_CHECKPOINTS;
+      ids[2] = (ids[0] + NUM_CHECKPOINTS - 4) % NUM_CHECKPOINTS;
+      inject(TARGET_CHECKER_INPUT, 8'd0);
+      recoveries_allowed++;
+      schedule_ids = ids;
+      schedule_mispredict = (round != 2);
+      schedule_base = WATCHDOG_CYCLES;
+      schedule_resolves = 1;
+      send_marker_group(transfer);
+      m_expected = transfer + calibrated_delay;
+      schedule_base = m_expected - 1;
+      expect_recovery_done(400, "resolves around m");
+      schedule_resolves = 0;
+      if (flush_rise_cycle != m_expected) begin
+        fail($sformatf("flush rose at %0d, expected %0d, so the resolves missed m-1, m and m+1", flush_rise_cycle, m_expected));
+      end
+      resolve_enable = 1;
+      traffic_random = 1;
+      wait_cycles(300);
+      quiesce("after resolves around m");
+      reg_expect(ADDR_MISMATCH, 32'(3 + round), "MISMATCH_COUNT after resolves around m");
+      reg_expect(ADDR_PARITY, 32'd0, "PARITY_COUNT after mismatch recoveries");
+    end
+
+    // A recovery under back-pressure with mispredicts in flight
+    note($sformatf("[%0d] recovery: under back-pressure", cycle));
+    set_random_traffic();
+    ready_mode = 1;
+    ready_low_pct = 40;
+    mispredict_pct = 20;
+    wait_cycles(200);
+    trigger_output_mismatch("under back-pressure");
+    wait_cycles(300);
+    quiesce("after back-pressure recovery");
+    reg_expect(ADDR_MISMATCH, 32'd6, "MISMATCH_COUNT at the end");
+    $display("FIGURE recovery_cycles %0d", recovery_worst);
+  endtask
+
+  task automatic expect_counters(int mismatches, int sources, int parities, string what);
+    reg_expect(ADDR_MISMATCH, 32'(mismatches), {what, ": MISMATCH_COUNT"});
+    reg_expect(ADDR_SOURCE, 32'(sources), {what, ": SOURCE_CHECKER_COUNT"});
+    reg_expect(ADDR_PARITY, 32'(parities), {what, ": PARITY_COUNT"});
+  endtask
+
+  // A parity error in the checker meets the compare of the parity flags in the same cycle, so the
+  // recovery counts as started by a parity error and may also count as a mismatch
+  task automatic expect_checker_parity_recovery(int mismatches_before, int sources, int parities_before, string what);
+    logic [31:0] mismatches;
+    logic [31:0] parities;
+    reg_read_word(ADDR_MISMATCH, mismatches);
+    reg_read_word(ADDR_PARITY, parities);
+    reg_expect(ADDR_SOURCE, 32'(sources), {what, ": SOURCE_CHECKER_COUNT"});
+    note($sformatf("[%0d] %s: MISMATCH_COUNT %0d to %0d, PARITY_COUNT %0d to %0d", cycle, what, mismatches_before, mismatches,
+                   parities_before, parities));
+    if (parities != 32'(parities_before + 1)) begin
+      fail($sformatf("%s: PARITY_COUNT %0d, expected %0d", what, parities, parities_before + 1));
+    end
+    if (mismatches != 32'(mismatches_before) && mismatches != 32'(mismatches_before + 1)) begin
+      fail($sformatf("%s: MISMATCH_COUNT %0d, expected %0d or %0d", what, mismatches, mismatches_before, mismatches_before + 1));
+    end
+  endtask
+
+  task automatic run_parity();
+    int id;
+    logic [31:0] data;
+    set_random_traffic();
+    mispredict_pct = 10;
+    dst_exclude[13] = 1;
+    wait_cycles(200);
+
+    // Main entry bad, then a mismatch, so the checker supplies the entry
+    note($sformatf("[%0d] parity: main retirement map entry 13, then a mismatch", cycle));
+    inject(TARGET_MAIN_RETIRE, 8'd13);
+    trigger_output_mismatch("main entry bad");
+    quiesce("main entry bad");
+    reg_expect(ADDR_STATUS, 32'h8, "STATUS after a rebuild from the checker");
+    expect_counters(1, 1, 0, "main entry bad");
+
+    // Checker entry bad, then a mismatch
+    note($sformatf("[%0d] parity: checker retirement map entry 13, then a mismatch", cycle));
+    set_random_traffic();
+    wait_cycles(200);
+    inject(TARGET_CHECKER_RETIRE, 8'd13);
+    trigger_output_mismatch("checker entry bad");
+    quiesce("checker entry bad");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after a rebuild from the main copy");
+    expect_counters(2, 1, 0, "checker entry bad");
+
+    // Main entry bad, found when x13 retires
+    note($sformatf("[%0d] parity: main entry 13 found by a retire", cycle));
+    set_random_traffic();
+    wait_cycles(100);
+    inject(TARGET_MAIN_RETIRE, 8'd13);
+    recoveries_allowed++;
+    send_group_writing(6'd13);
+    expect_recovery_done(600, "main entry found by retire");
+    quiesce("main entry found by retire");
+    expect_counters(2, 1, 1, "main entry found by retire");
+
+    // Checker entry bad, found when x13 retires
+    note($sformatf("[%0d] parity: checker entry 13 found by a retire", cycle));
+    set_random_traffic();
+    wait_cycles(100);
+    inject(TARGET_CHECKER_RETIRE, 8'd13);
+    recoveries_allowed++;
+    send_group_writing(6'd13);
+    expect_recovery_done(600, "checker entry found by retire");
+    quiesce("checker entry found by retire");
+    expect_checker_parity_recovery(2, 1, 1, "checker entry found by retire");
+
+    // Checkpoint rows of each copy, found by a mispredict
+    for (int copy = 0; copy < 2; copy++) begin
+      logic [31:0] mismatches;
+      logic [31:0] parities;
+      reg_read_word(ADDR_MISMATCH, mismatches);
+      reg_read_word(ADDR_PARITY, parities);
+      note($sformatf("[%0d] parity: %s checkpoint row", cycle, copy != 0 ? "checker" : "main"));
+      resolve_enable = 0;
+      inject(copy != 0 ? TARGET_CHECKER_CKPT : TARGET_MAIN_CKPT, 8'(4 + 5 * copy));
+      dispatch_branch_groups(1, id);
+      recoveries_allowed++;
+      fork
+        force_resolve(id, 1);
+        begin
+          wait (flush_active);
+          reg_read_word(ADDR_STATUS, data);
+          if (data[1] !== 1'b1) begin
+            fail($sformatf("STATUS %h during a recovery has no busy bit", data));
+          end
+        end
+      join
+      expect_recovery_done(600, "checkpoint parity");
+      resolve_enable = 1;
+      quiesce("checkpoint parity");
+      if (copy == 0) begin
+        expect_counters(int'(mismatches), 1, int'(parities) + 1, "main checkpoint row");
+      end else begin
+        expect_checker_parity_recovery(int'(mismatches), 1, int'(parities), "checker checkpoint row");
+      end
+    end
+
+    // Same entry bad in both copies
+    note($sformatf("[%0d] parity: entry 13 bad in both copies", cycle));
+    set_random_traffic();
+    wait_cycles(100);
+    quiesce("before the double error");
+    inject(TARGET_MAIN_RETIRE, 8'd13);
+    inject(TARGET_CHECKER_RETIRE, 8'd13);
+    fault_allowed = 1;
+    recoveries_allowed++;
+    reg_write_word(ADDR_INJECT, inject_word(TARGET_CHECKER_OUTPUT, 8'd0));
+    for (int waited = 0; !fault_uncorrectable; waited++) begin
+      @(cycle_done);
+      if (waited > 300) begin
+        fail("fault_uncorrectable not raised for an entry bad in both copies");
+        break;
+      end
+    end
+    send_marker_group_nowait();
+    wait_cycles(200);
+    reg_read_word(ADDR_STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h after an uncorrectable fault", data));
+    end
+    core_reset(6);
+    fault_allowed = 0;
+    send_fifo.delete();
+    wait_decode_ready(200, "after the uncorrectable fault");
+    expect_counters(0, 0, 0, "after core reset");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after core reset");
+    dst_exclude = '0;
+    set_random_traffic();
+    wait_cycles(300);
+    quiesce("after the uncorrectable fault");
+  endtask
+
+  task automatic send_marker_group_nowait();
+    group_t g;
+    g = '0;
+    g.lane_valid = 4'h1;
+    send_fifo.push_back(make_sent(g));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    int captured;
+    int after_reset;
+    int handshake_start;
+    int handshake_cycles;
+    int ack_offset;
+    int served_offset;
+    string pattern;
+
+    // Core reset alone in mid-traffic, a register request waiting through it and a decode offer at release
+    note($sformatf("[%0d] resets: core_rst_n alone in mid-traffic", cycle));
+    set_random_traffic();
+    ready_mode = 1;
+    ready_low_pct = 20;
+    mispredict_pct = 10;
+    reg_write_word(ADDR_CTRL, 32'd0);
+    wait_cycles(300);
+    fork
+      begin
+        core_reset_request = 1;
+        wait_cycles(40);
+        send_fifo.push_front(make_sent(random_group()));
+        core_reset_request = -1;
+        wait_cycles(1);
+      end
+      begin
+        wait_cycles(8);
+        reg_read_word(ADDR_CTRL, data);
+        if (data !== 32'd1) begin
+          fail($sformatf("CTRL read %h across a core reset, expected the reset value 1", data));
+        end
+        if (reg_ack_time < core_release_time) begin
+          fail("reg_ack rose while the core domain was in reset");
+        end
+      end
+    join
+    wait_decode_ready(200, "after a core reset in traffic");
+    wait_cycles(300);
+
+    // Core reset, then a register request in the first reg_clk cycle after it ends
+    note($sformatf("[%0d] resets: register request in the first cycle after a core reset", cycle));
+    reg_write_word(ADDR_CTRL, 32'd0);
+    core_reset_request = 1;
+    wait_cycles(20);
+    @(negedge reg_clk);
+    core_reset_request = -1;
+    wait_cycles(1);
+    @(negedge reg_clk);
+    reg_access(0, ADDR_CTRL, '0, 1, data);
+    if (data !== 32'd1) begin
+      fail($sformatf("CTRL read %h in the first cycle after a core reset", data));
+    end
+    wait_decode_ready(200, "after the second core reset");
+    wait_cycles(200);
+
+    // reg_rst_n alone in mid-traffic, during a handshake, then a request in the first cycle after it
+    note($sformatf("[%0d] resets: reg_rst_n alone in mid-traffic", cycle));
+    reg_write_word(ADDR_CTRL, 32'd0);
+    for (int delay = 0; delay < 4; delay++) begin
+      fork
+        reg_read_word(ADDR_CTRL, data);
+        begin
+          repeat (1 + delay) @(negedge reg_clk);
+          reg_rst_n = 0;
+          repeat (4) @(negedge reg_clk);
+        end
+      join
+      reg_rst_n = 1;
+      reg_access(0, ADDR_CTRL, '0, 1, data);
+      if (data !== 32'd0) begin
+        fail($sformatf("CTRL read %h in the first cycle after reg_rst_n, expected 0 as written", data));
+      end
+    end
+    reg_write_word(ADDR_CTRL, 32'd1);
+    wait_cycles(100);
+    quiesce("after the resets in traffic");
+
+    // Core reset at each core cycle of a register read handshake
+    handshake_start = 0;
+    fork
+      reg_read_word(ADDR_CTRL, data);
+      begin
+        wait (reg_req);
+        handshake_start = cycle;
+      end
+    join
+    handshake_cycles = cycle - handshake_start;
+    ack_offset = reg_ack_cycle - handshake_start;
+
+    // An output-bit injection shows at flush_req when the core side serves a request
+    recoveries_allowed++;
+    fork
+      reg_write_word(ADDR_INJECT, inject_word(TARGET_CHECKER_OUTPUT, 8'd0));
+      begin
+        wait (reg_req);
+        handshake_start = cycle;
+        wait (flush_active);
+        served_offset = flush_rise_cycle - handshake_start;
+      end
+    join
+    expect_recovery_done(400, "injection that times the serve");
+    note($sformatf("[%0d] resets: core reset at each of the %0d core cycles of a register read (served by %0d, reg_ack at %0d)",
+                   cycle, handshake_cycles + 3, served_offset, ack_offset));
+    captured = 0;
+    after_reset = 0;
+    pattern = "";
+    for (int offset = 0; offset < handshake_cycles + 3; offset++) begin
+      reg_write_word(ADDR_CTRL, 32'd0);
+      reg_write_word(ADDR_INJECT, inject_word(TARGET_CHECKER_OUTPUT, 8'h5A));
+      fork
+        reg_read_word(ADDR_INJECT, data);
+        begin
+          wait (reg_req);
+          wait_cycles(offset);
+          core_reset(3);
+        end
+      join
+      // A reset that reaches the unit after the core side served the read must leave the captured
+      // word, and the results may change only once along the sweep
+      if (data === 32'h8000015A) begin
+        captured++;
+        pattern = {pattern, "C"};
+      end else if (data === 32'h0) begin
+        after_reset++;
+        pattern = {pattern, "R"};
+        if (captured > 0 || offset >= served_offset) begin
+          fail($sformatf("INJECT read returned the reset value with a core reset %0d cycles into a handshake served by %0d",
+                         offset, served_offset));
+        end
+      end else begin
+        fail($sformatf("INJECT read %h with a core reset %0d cycles into the handshake", data, offset));
+      end
+      wait_decode_ready(200, "after a core reset in a handshake");
+    end
+    note($sformatf("[%0d] resets: %0d reads returned the captured word, %0d the reset value (%s)", cycle, captured, after_reset,
+                   pattern));
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL after the sweep");
+    set_random_traffic();
+    wait_cycles(200);
+    quiesce("after the sweep");
+  endtask
+
+  task automatic run_regport();
+    logic [31:0] data;
+    int id;
+
+    // Reset values and the unused addresses
+    note($sformatf("[%0d] regport: reset values", cycle));
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL reset value");
+    reg_expect(ADDR_INJECT, 32'd0, "INJECT reset value");
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS reset value");
+    expect_counters(0, 0, 0, "reset values");
+    for (int address = 6; address < 16; address++) begin
+      reg_write_word(4'(address), 32'hFFFF_FFFF);
+      reg_expect(4'(address), 32'd0, "unused address");
+    end
+
+    // CTRL holds bit 0 only
+    note($sformatf("[%0d] regport: CTRL", cycle));
+    reg_write_word(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CTRL, 32'd0, "CTRL after writing FFFFFFFE");
+    reg_write_word(ADDR_CTRL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL after writing FFFFFFFF");
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS after a write");
+
+    // INJECT held while masked, then fired by CTRL
+    note($sformatf("[%0d] regport: INJECT", cycle));
+    reg_write_word(ADDR_CTRL, 32'd0);
+    reg_write_word(ADDR_INJECT, 32'hFFFF_F905);
+    reg_expect(ADDR_INJECT, 32'h8000_0105, "INJECT while masked");
+    reg_expect(ADDR_STATUS, 32'h4, "STATUS with an injection pending");
+    recoveries_allowed++;
+    reg_write_word(ADDR_CTRL, 32'd1);
+    expect_recovery_done(600, "injection released by CTRL");
+    reg_expect(ADDR_INJECT, 32'h0000_0105, "INJECT after it fired");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the injection fired");
+    expect_counters(1, 0, 0, "after one injection");
+
+    // Counters clear on any write
+    note($sformatf("[%0d] regport: counters", cycle));
+    reg_write_word(ADDR_MISMATCH, 32'hDEAD_BEEF);
+    expect_counters(0, 0, 0, "MISMATCH_COUNT cleared");
+    inject(TARGET_MAIN_RETIRE, 8'd40);
+    trigger_output_mismatch("source counter");
+    reg_expect(ADDR_STATUS, 32'h8, "STATUS after a rebuild from the checker");
+    expect_counters(1, 1, 0, "source counter");
+    reg_write_word(ADDR_SOURCE, 32'h0000_0001);
+    expect_counters(1, 0, 0, "SOURCE_CHECKER_COUNT cleared");
+    resolve_enable = 0;
+    inject(TARGET_MAIN_CKPT, 8'd9);
+    dispatch_branch_groups(1, id);
+    recoveries_allowed++;
+    force_resolve(id, 1);
+    expect_recovery_done(600, "parity counter");
+    expect_counters(1, 0, 1, "parity counter");
+    reg_write_word(ADDR_PARITY, 32'h0);
+    reg_write_word(ADDR_MISMATCH, 32'h0);
+    expect_counters(0, 0, 0, "all counters cleared");
+    resolve_enable = 1;
+
+    // Register traffic during renaming
+    note($sformatf("[%0d] regport: accesses during traffic", cycle));
+    set_random_traffic();
+    for (int i = 0; i < 6; i++) begin
+      reg_write_word(ADDR_CTRL, 32'(i % 2));
+      reg_expect(ADDR_CTRL, 32'(i % 2), "CTRL during traffic");
+      reg_expect(ADDR_STATUS, 32'h0, "STATUS during traffic");
+    end
+    reg_write_word(ADDR_CTRL, 32'd1);
+    quiesce("regport end");
+  endtask
+
+  task automatic run_lockstep();
+    logic [31:0] data;
+    int id;
+    int transfer;
+
+    // Injection right after a core reset with decode idle
+    note($sformatf("[%0d] lockstep: injection right after reset", cycle));
+    core_reset_request = 1;
+    wait_cycles(6);
+    @(negedge reg_clk);
+    core_reset_request = -1;
+    wait_cycles(1);
+    recoveries_allowed++;
+    reg_write_word(ADDR_INJECT, inject_word(TARGET_CHECKER_OUTPUT, 8'd0));
+    expect_recovery_done(600, "injection after reset");
+    wait_cycles(200);
+    reg_expect(ADDR_MISMATCH, 32'd1, "MISMATCH_COUNT after the injection after reset");
+
+    // Injections right after a parity recovery with decode idle
+    for (int kind = 0; kind < 2; kind++) begin
+      note($sformatf("[%0d] lockstep: %s injection right after a recovery", cycle, kind != 0 ? "input-bit" : "output-bit"));
+      resolve_enable = 0;
+      inject(TARGET_MAIN_CKPT, 8'd2);
+      dispatch_branch_groups(1, id);
+      recoveries_allowed += 2;
+      fork
+        force_resolve(id, 1);
+        begin
+          wait (flush_active);
+          reg_write_word(ADDR_INJECT, inject_word(kind != 0 ? TARGET_CHECKER_INPUT : TARGET_CHECKER_OUTPUT, 8'd0));
+        end
+      join
+      resolve_enable = 1;
+      if (kind == 1) begin
+        wait_cycles(150);
+        if (recoveries_allowed != 1) begin
+          fail("input-bit injection fired with decode idle");
+        end
+        reg_expect(ADDR_STATUS, 32'h4, "STATUS with an input-bit injection waiting for a group");
+        send_marker_group(transfer);
+      end
+      expect_recovery_done(800, "injection after a recovery");
+      wait_cycles(100);
+      reg_expect(ADDR_MISMATCH, 32'(2 + kind), "MISMATCH_COUNT after an injection after a recovery");
+      reg_expect(ADDR_PARITY, 32'(1 + kind), "PARITY_COUNT after the checkpoint-row recovery");
+    end
+
+    // CTRL 0 holds an injection pending while traffic runs
+    note($sformatf("[%0d] lockstep: compare masked by CTRL", cycle));
+    set_random_traffic();
+    mispredict_pct = 10;
+    reg_write_word(ADDR_CTRL, 32'd0);
+    reg_write_word(ADDR_INJECT, inject_word(TARGET_CHECKER_OUTPUT, 8'd0));
+    wait_cycles(300);
+    reg_expect(ADDR_STATUS, 32'h4, "STATUS with the compare masked");
+    reg_read_word(ADDR_INJECT, data);
+    if (data[31] !== 1'b1) begin
+      fail($sformatf("INJECT %h lost its pending bit while masked", data));
+    end
+    recoveries_allowed++;
+    reg_write_word(ADDR_CTRL, 32'd1);
+    expect_recovery_done(600, "injection released by CTRL");
+    wait_cycles(200);
+    reg_expect(ADDR_MISMATCH, 32'd4, "MISMATCH_COUNT after the masked injection");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the masked injection");
+    quiesce("masked injection");
+
+    // With CTRL 0 a checkpoint parity error still starts a recovery
+    note($sformatf("[%0d] lockstep: parity recovery with the compare masked", cycle));
+    resolve_enable = 0;
+    inject(TARGET_MAIN_CKPT, 8'd6);
+    dispatch_branch_groups(1, id);
+    reg_write_word(ADDR_CTRL, 32'd0);
+    recoveries_allowed++;
+    force_resolve(id, 1);
+    expect_recovery_done(600, "parity with CTRL 0");
+    resolve_enable = 1;
+    reg_expect(ADDR_PARITY, 32'd3, "PARITY_COUNT with the compare masked");
+
+    // Enable changes in mid-traffic start nothing
+    note($sformatf("[%0d] lockstep: CTRL changes in traffic", cycle));
+    set_random_traffic();
+    mispredict_pct = 15;
+    ready_mode = 1;
+    ready_low_pct = 20;
+    for (int i = 0; i < 8; i++) begin
+      reg_write_word(ADDR_CTRL, 32'((i + 1) % 2));
+      wait_cycles(40 + 13 * i);
+    end
+    reg_expect(ADDR_CTRL, 32'd0, "CTRL after toggling");
+    reg_write_word(ADDR_CTRL, 32'd1);
+    wait_cycles(200);
+    quiesce("lockstep end");
+    reg_expect(ADDR_MISMATCH, 32'd4, "MISMATCH_COUNT at the end");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Start-up
+
+  function automatic void init_state();
+    cycle = 0;
+    error_count = 0;
+    group_number = 0;
+    offer_valid = 0;
+    offer = '0;
+    traffic_random = 0;
+    decode_pct = 0;
+    lane_pct = 85;
+    dst_pct = 70;
+    dense_pct = 0;
+    branch_pct = 0;
+    fp_pct = 40;
+    dst_exclude = '0;
+    ready_mode = 0;
+    ready_low_pct = 0;
+    hold_ready_cycles = 0;
+    ready_override = -1;
+    ready_force_high = 0;
+    retire_enable = 0;
+    retire_pct = 0;
+    retire_max = 4;
+    retire_sparse = 0;
+    retire_full = 0;
+    resolve_enable = 0;
+    resolve_pct = 0;
+    mispredict_pct = 0;
+    nested_pct = 0;
+    resolve_min_age = 1;
+    nested_pending = 0;
+    for (int i = 0; i < 6; i++) begin
+      recent_dst[i] = 6'(i + 1);
+    end
+    case_active = 0;
+    case_pc = 0;
+    case_length = 0;
+    case_idle_left = 0;
+    case_held_phase = 0;
+    case_held_wait = 0;
+    case_name = "";
+    directed_retire_valid = 0;
+    directed_resolve_valid = 0;
+    directed_resolve_mispredict = 0;
+    directed_resolve_id = '0;
+    directed_retire_lanes = '0;
+    core_reset_request = 0;
+    core_reset_active = 1;
+    core_reset_fall_cycle = 0;
+    core_release_time = 0;
+    core_rebuilding = 0;
+    core_release_cycle = 0;
+    reset_rebuild_cycles = 0;
+    recoveries_allowed = 0;
+    recoveries_seen = 0;
+    flush_active = 0;
+    flush_previous = 0;
+    flush_rise_cycle = 0;
+    waiting_ready_after_flush = 0;
+    recovery_worst = 0;
+    recovery_last = 0;
+    fault_allowed = 0;
+    halted = 0;
+    rate_counting = 0;
+    rate_offered = 0;
+    rate_accepted = 0;
+    rate_refusals_shown = 0;
+    restore_armed = 0;
+    restore_cycle = 0;
+    previous_restore_cycle = 0;
+    restore_tracking = 0;
+    restore_worst = 0;
+    restore_samples = 0;
+    last_dispatch_cycle = 0;
+    dispatched_groups = 0;
+    dispatched_at_reset = 0;
+    accepted_groups = 0;
+    discarded_groups = 0;
+    mispredicts_seen = 0;
+    resolves_seen = 0;
+    retired_ops = 0;
+    previous_hold_valid = 0;
+    previous_dispatch = '0;
+    previous_mispredict = 0;
+    reg_busy = 0;
+    reg_aborted = 0;
+    reg_ack_previous = 0;
+    reg_rdata_previous = '0;
+    reg_reset_cycles = 0;
+    reg_ack_time = 0;
+    reg_ack_cycle = 0;
+    forced_resolve_valid = 0;
+    forced_resolve_id = '0;
+    forced_resolve_mispredict = 0;
+    schedule_resolves = 0;
+    schedule_mispredict = 0;
+    schedule_base = 0;
+    calibrated_delay = 0;
+    model_reset();
+  endfunction
+
+  initial begin
+    real period_ns;
+    core_clk = 0;
+    reg_clk = 0;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    decode_valid = 0;
+    decode_lane_valid = '0;
+    decode_src_arch = '0;
+    decode_src_valid = '0;
+    decode_dst_arch = '0;
+    decode_dst_valid = '0;
+    decode_branch = '0;
+    decode_move = '0;
+    dispatch_ready = 1;
+    retire_valid = '0;
+    retire_dst_arch = '0;
+    retire_dst_tag = '0;
+    resolve_valid = 0;
+    resolve_mispredict = 0;
+    resolve_ckpt_id = '0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    init_state();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    void'($urandom(seed));
+    core_half_ns = period_ns / 2.0;
+    sample_delay_ns = period_ns / 4.0;
+    $display("urtica_ren_tb: test %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
+  end
+
+  // Clocks: reg_clk at 10 ns with a phase that never meets a core edge
+  initial begin
+    #0.01;
+    forever #(core_half_ns) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // Cycle engine
+  initial begin
+    #0.01;
+    forever begin
+      @(negedge core_clk);
+      drive_cycle();
+      #(sample_delay_ns);
+      sample_cycle();
+    end
+  end
+
+  // Test sequence
+  initial begin
+    #0.02;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1;
+    @(negedge core_clk);
+    core_reset_request = -1;
+    wait_decode_ready(200, "after power-on reset");
+    note($sformatf("[%0d] reset rebuild done", cycle));
+    set_quiet_traffic();
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "exhaust": run_exhaust();
+      "mispredict": run_mispredict();
+      "recovery": run_recovery();
+      "parity": run_parity();
+      "resets": run_resets();
+      "regport": run_regport();
+      "lockstep": run_lockstep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_ownership("end of run");
+    note($sformatf("[%0d] %0d groups dispatched, %0d discarded by mispredicts, %0d resolves, %0d ops retired, %0d recoveries",
+             cycle, dispatched_groups, discarded_groups, resolves_seen, retired_ops, recoveries_seen));
+    if (recoveries_allowed != 0) begin
+      fail($sformatf("%0d expected recoveries never happened", recoveries_allowed));
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
