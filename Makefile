@@ -32,7 +32,7 @@ STAGE_COMMON := flow/setup.tcl constraints/func.sdc
 
 # Synthesis
 $(BUILD)/synth.hash: FORCE
-	$(call stamp,$(RTL) flow/config.mk flow/synth_keep.tcl constraints/func.sdc,$(DONT_USE))
+	$(call stamp,$(RTL) flow/config.mk flow/synth_keep.tcl,$(DONT_USE))
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.hash
 	@echo "flow: synthesis"
@@ -70,7 +70,7 @@ floorplan: $(BUILD)/scan.odb
 
 # Placement
 $(BUILD)/global_place.hash: $(BUILD)/scan.odb FORCE
-	$(call stamp,$< flow/global_place.tcl flow/stitch.tcl $(STAGE_COMMON))
+	$(call stamp,$< flow/global_place.tcl $(STAGE_COMMON))
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.hash
 	$(OPENROAD) -log $(LOGS)/global_place.log flow/global_place.tcl > /dev/null || (tail -20 $(LOGS)/global_place.log; exit 1)

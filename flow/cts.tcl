@@ -1,34 +1,9 @@
 # Clock tree synthesis
 
-set_thread_count 4
-read_db build/flow/scan.odb
+source [file join [file dirname [info script]] corners.tcl]
+load_corners_stage scan_stitch
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Read the slow and fast corners in the flavours that the netlist uses
-set flavours {}
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> tag]} { dict set flavours $tag 1 }
-}
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} suffix {SS FF} {
-  foreach tag [dict keys $flavours] {
-    foreach file [glob $lib_dir/asap7sc7p5t_*_${tag}VT_${suffix}_nldm_2*.lib*] { read_liberty -corner $corner $file }
-  }
-  read_liberty -corner $corner $lib_dir/fakeram_32x46.lib
-  read_liberty -corner $corner $lib_dir/fakeregfile_32x46.lib
-}
-read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-
-# Estimate clock wires on M5, since the platform's clock figure is nearly three times M5's resistance
-set_wire_rc -clock -layer M5
-
-# Keep the platform's excluded cells out of repair, but free the hold buffers for hold fixing
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Take the SRAM clock pins off their nets. The tree builder would balance them on a separate macro tree, so they
 # are hung on the register tree afterwards at a chosen depth instead.
@@ -52,26 +27,10 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# Time with the tree from here on
+# Time with the tree from here on, which moves the port budgets to the registers' mean clock arrival
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [file join $project_dir constraints func.sdc]
 estimate_parasitics -placement
-
-# Collect the nets of the tree below a driver
-proc tree_nets {net} {
-  set found [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} { continue }
-    lappend found {*}[tree_nets [[$inst getFirstOutput] getNet]]
-  }
-  return $found
-}
-
-proc sta_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
 
 # Give each SRAM its own clock buffer beside its pins. A macro clock pin loads 25 fF, which would slow every
 # register on a shared tree net.
@@ -95,10 +54,15 @@ dict for {key pins} $macro_clocks {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $buffer
+    [lindex [$region getGroups] 0] addInst $buffer
+  }
   lappend clock_buffers [list $buffer $root]
 }
 
-# Collect the nets of a tree below its root
+# Collect the nets of a tree below its root, leaving out the SRAM branches
 proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -184,47 +148,8 @@ foreach entry $clock_buffers {
     [expr {[net_distance $tap {*}[lrange [[$buffer findITerm A] getAvgXY] 1 2] $buffer] / $dbu}]]
 }
 
-# Add new buffers to the fence of the copy they drive, so that legalization keeps them there
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set joined 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] != "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} { continue }
-      set group "NULL"
-      set fits 1
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} { continue }
-        if {[llength [[$iterm getNet] getBTerms]]} { set fits 0; break }
-        foreach sink [[$iterm getNet] getITerms] {
-          if {![$sink isInputSignal]} { continue }
-          set sink_group [[$sink getInst] getGroup]
-          if {$sink_group == "NULL" || ($group != "NULL" && [$sink_group getName] ne [$group getName])} { set fits 0; break }
-          set group $sink_group
-        }
-        if {!$fits} { break }
-      }
-      if {!$fits || $group == "NULL"} { continue }
-
-      # Start it inside the fence, since legalization searches only near the cell
-      $group addInst $inst
-      set box [lindex [[$group getRegion] getBoundaries] 0]
-      set margin [[ord::get_db_block] getDbUnitsPerMicron]
-      lassign [$inst getLocation] x y
-      set x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin)}]
-      set y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $margin)}]
-      $inst setLocation $x $y
-      incr joined
-      set changed 1
-    }
-  }
-  puts "fences: $joined new cells joined a copy's fence"
-}
-
 # Legalize the tree
-join_fences
+claim_copy_cells
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
@@ -234,7 +159,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 15
 
 # Legalize the repairs
-join_fences
+claim_copy_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -255,12 +180,7 @@ foreach pin $macro_clock_pins {
     [expr {[mean_clock_arrival $clock slow] - [get_property $pin arrival_max_rise]}] \
     [expr {[mean_clock_arrival $clock fast] - [get_property $pin arrival_min_rise]}]]
 }
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "cts: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-}
+report_corners cts
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-write_db build/flow/cts.odb
+save_stage cts

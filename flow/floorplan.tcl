@@ -115,39 +115,47 @@ foreach inst [$block getInsts] {
 }
 
 # Fence each copy with its own cells, 8 um apart about the centre and above a 10 um south strip (at 192 x 96 um:
-# x 0 to 92 and 100 to 192, y 10 to 96 in core coordinates)
-proc fence {name copy x1 y1 x2 y2} {
+# x 0 to 92 and 100 to 192, y 10 to 96 in core coordinates). The top-level cells get the south strip as a fence of
+# their own, because the placer does not converge with free cells around exclusive fences.
+proc fence {name x1 y1 x2 y2} {
   global core_x core_y dbu
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round(($core_x + $x1) * $dbu)}] [expr {round(($core_y + $y1) * $dbu)}] \
     [expr {round(($core_x + $x2) * $dbu)}] [expr {round(($core_y + $y2) * $dbu)}]
 
   # The placer reads a fence through a group of its cells
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match "$copy/*" [$inst getName]]} {
-      $region addInst $inst
-      $group addInst $inst
-      incr count
+  odb::dbGroup_create $region $name
+  return $region
+}
+set fences [dict create \
+  u_main [fence main_fence 0.0 10.0 [expr {$centre - 4}] $core_height] \
+  u_checker [fence checker_fence [expr {$centre + 4}] 10.0 $core_width $core_height] \
+  top [fence south_strip 0.0 0.0 $core_width 10.0]]
+
+# Assign every cell to its fence, and mark the synthesized top-level cells, so that later stages can tell them from
+# cells that repair adds
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set owner top
+  foreach copy {u_main u_checker} {
+    if {[string match "$copy/*" $name]} {
+      set owner $copy
     }
   }
-  puts "floorplan: fence $name holds $count instances"
-}
-fence main_fence u_main 0.0 10.0 [expr {$centre - 4}] $core_height
-fence checker_fence u_checker [expr {$centre + 4}] 10.0 $core_width $core_height
-
-# Mark the synthesized top-level cells, so that later stages can tell them from cells that repair adds
-set top_count 0
-foreach inst [$block getInsts] {
-  if {[$inst getRegion] eq "NULL" && ![[$inst getMaster] isBlock]} {
+  if {$owner eq "top"} {
+    if {[[$inst getMaster] isBlock]} {
+      error "floorplan: macro $name belongs to neither copy"
+    }
     odb::dbBoolProperty_create $inst netlist_top 1
-    incr top_count
   }
+  set region [dict get $fences $owner]
+  $region addInst $inst
+  [lindex [$region getGroups] 0] addInst $inst
 }
-puts "floorplan: $top_count top-level cells"
+dict for {owner region} $fences {
+  puts "floorplan: fence [$region getName] holds [llength [$region getRegionInsts]] instances"
+}
 
 # Insert taps every 25 um, which keeps each cell within the kit's 30 um, and cut rows 2 um around the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

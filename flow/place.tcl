@@ -23,5 +23,5 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-save_stage place
 source [file join $project_dir flow report.tcl]
+save_stage place

@@ -13,8 +13,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set name [$inst getName]
   set copy top
+  set region [$inst getRegion]
   foreach candidate {u_main u_checker} {
-    if {[string match "$candidate/*" $name] || ([$inst getRegion] ne "NULL" && [[$inst getRegion] getName] eq "[string range $candidate 2 end]_fence")} {
+    if {$region ne "NULL" && [$region getName] eq "[string range $candidate 2 end]_fence"} {
       set copy $candidate
     }
   }

@@ -1,24 +1,10 @@
 # Scan chain stitching
 
+source [file join [file dirname [info script]] setup.tcl]
 set_thread_count 4
-read_db build/flow/place.odb
+load_stage place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Read the slow corner in the flavours that the netlist uses
-set flavours {}
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> tag]} { dict set flavours $tag 1 }
-}
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach tag [dict keys $flavours] {
-  foreach file [glob $lib_dir/asap7sc7p5t_*_${tag}VT_SS_nldm_2*.lib*] { read_liberty $file }
-}
-read_liberty $lib_dir/fakeram_32x46.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
-read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Trace a net back through buffers, inverters and clock gates to its port or register
 proc driver_root {net {depth 0}} {
@@ -119,15 +105,30 @@ proc loop_order {flops port} {
   return $order
 }
 
-# Input side of a port, past its port buffer
+# Input side of a port, past its port buffer. A port without one gets a buffer beside it, as every switching
+# port has.
 proc port_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "${name}_pin"]
+    $bterm connect $net
+  }
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[regexp {^BUF} [[$inst getMaster] getName]]} { return [[$inst getFirstOutput] getNet] }
   }
-  return $net
+  if {[llength $loads] > 0} { return $net }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[string map {[ _ ] {}} $name]_buffer"]
+  [$buffer findITerm A] connect $net
+  set inside [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_buffered"]
+  [$buffer findITerm Y] connect $inside
+  lassign [port_centre $name] x y
+  $buffer setLocation $x [expr {[[$block getCoreArea] yMin] + [$block getDbUnitsPerMicron]}]
+  $buffer setPlacementStatus PLACED
+  return $inside
 }
 
 # Remove a net that drives nothing, with the tie cells and buffers left behind it
@@ -198,7 +199,7 @@ puts "scan: scan_en drives $se_count scan enables on [$enable_net getName]"
 
 # Stitch each chain from its scan input to its scan output
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set chain_file [open build/flow/scan_chains.txt w]
+set chain_file [open [file join $build_dir scan_chains.txt] w]
 puts $chain_file "# chain position instance inverted"
 puts $chain_file "# Every SDFH flop shows its scan input inverted on QN, so inverted is 1 where QN holds the complement of the bit that entered at scan_in."
 set index 0
@@ -259,47 +260,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 
-# Add new buffers to the fence of the copy they drive, so that legalization keeps them there
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set joined 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] != "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} { continue }
-      set group "NULL"
-      set fits 1
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} { continue }
-        if {[llength [[$iterm getNet] getBTerms]]} { set fits 0; break }
-        foreach sink [[$iterm getNet] getITerms] {
-          if {![$sink isInputSignal]} { continue }
-          set sink_group [[$sink getInst] getGroup]
-          if {$sink_group == "NULL" || ($group != "NULL" && [$sink_group getName] ne [$group getName])} { set fits 0; break }
-          set group $sink_group
-        }
-        if {!$fits} { break }
-      }
-      if {!$fits || $group == "NULL"} { continue }
-
-      # Start it inside the fence, since legalization searches only near the cell
-      $group addInst $inst
-      set box [lindex [[$group getRegion] getBoundaries] 0]
-      set margin [[ord::get_db_block] getDbUnitsPerMicron]
-      lassign [$inst getLocation] x y
-      set x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin)}]
-      set y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $margin)}]
-      $inst setLocation $x $y
-      incr joined
-      set changed 1
-    }
-  }
-  puts "fences: $joined new cells joined a copy's fence"
-}
-join_fences
+claim_copy_cells
 
 # Legalize
 detailed_placement
 check_placement -verbose
-write_db build/flow/scan.odb
+save_stage scan_stitch

@@ -42,59 +42,64 @@ proc save_stage {stage} {
   puts "flow: wrote [file join $build_dir $stage.odb]"
 }
 
-# Move each cell that repair or the clock tree added on a copy's own nets into that copy's fence. A cell joins a
-# fence when every fenced neighbour is in it and no neighbour is a port or a synthesized top-level cell. Chains of
-# new cells are resolved over repeated passes.
+# Move each cell that repair or the clock tree added into a fence: a copy's fence when every fenced neighbour is in
+# it, else the south strip with the top-level logic. A port counts as the strip. Chains of new cells are resolved
+# over repeated passes, and a cell with no placed neighbour at all joins the strip.
 proc claim_copy_cells {} {
   set block [ord::get_db_block]
+  set strip NULL
   set candidates {}
+  foreach region [$block getRegions] {
+    if {[$region getName] eq "south_strip"} {
+      set strip $region
+    }
+  }
   foreach inst [$block getInsts] {
     if {[$inst getRegion] ne "NULL"} continue
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    if {[odb::dbBoolProperty_find $inst netlist_top] ne "NULL"} continue
     lappend candidates $inst
   }
 
   set claimed 0
   set changed 1
-  while {$changed} {
+  while {[llength $candidates] > 0} {
+    if {!$changed} {
+      set unresolved [lindex $candidates 0]
+      set candidates [lrange $candidates 1 end]
+      $strip addInst $unresolved
+      [lindex [$strip getGroups] 0] addInst $unresolved
+      incr claimed
+    }
     set changed 0
     set remaining {}
     foreach inst $candidates {
       set regions {}
-      set outside 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         if {[llength [$net getBTerms]] > 0} {
-          set outside 1
-          break
+          dict set regions south_strip $strip
         }
         foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst} continue
-          set region [$neighbour getRegion]
+          set region [[$other getInst] getRegion]
           if {$region ne "NULL"} {
             dict set regions [$region getName] $region
-          } elseif {[odb::dbBoolProperty_find $neighbour netlist_top] ne "NULL"} {
-            set outside 1
           }
         }
-        if {$outside} break
       }
-      if {!$outside && [dict size $regions] == 1} {
-        set region [lindex [dict values $regions] 0]
-        $region addInst $inst
-        [lindex [$region getGroups] 0] addInst $inst
-        incr claimed
-        set changed 1
-      } else {
+      if {[dict size $regions] == 0} {
         lappend remaining $inst
+        continue
       }
+      set region [expr {[dict size $regions] == 1 ? [lindex [dict values $regions] 0] : $strip}]
+      $region addInst $inst
+      [lindex [$region getGroups] 0] addInst $inst
+      incr claimed
+      set changed 1
     }
     set candidates $remaining
   }
-  puts "flow: moved $claimed added cells into their copy's fence, [llength $candidates] stay outside"
+  puts "flow: moved $claimed added cells into fences"
   return $claimed
 }

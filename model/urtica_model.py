@@ -18,10 +18,6 @@ def register_class(arch):
     return (arch >> 5) & 1
 
 
-def arch_name(arch):
-    return ("f" if register_class(arch) else "x") + str(arch & 31)
-
-
 def pack_map(tags):
     vector = 0
     for index, tag in enumerate(tags):
@@ -120,7 +116,7 @@ def bits(flags):
 
 
 class FreeList:
-    """Circular FIFO of tags. Head and tail count up without wrapping; the slot is the count modulo 192."""
+    """Circular FIFO of tags. Head and tail count up without wrapping, and the slot is the count modulo 192."""
 
     def __init__(self):
         self.slots = [0] * FREE_SLOTS

@@ -61,9 +61,11 @@ module urn_freelist (
   logic [6:0] head_tag [12];
   logic [3:0] head_count;
 
-  // tail buffer
+  // tail buffer and the freed tags staged ahead of it
   logic [6:0] tail_tag [7];
   logic [2:0] tail_count;
+  logic [6:0] staged_tag [8];
+  logic [3:0] staged_count;
 
   // rebuild state
   logic [127:0] mapped;
@@ -106,13 +108,7 @@ module urn_freelist (
   end
 
   // remove the popped tags
-  // pop is late in the cycle, so each count it can take is prepared and pop only selects.
   logic [6:0] head_next [12];
-  logic [3:0] count_next;
-  logic [4:0] fetch_demand;
-  logic       fetch_room;
-
-  assign fetch_demand = merged_count + 5'd6 - 5'(fetch_position);
 
   always_comb begin
     for (int i = 0; i < 12; i++) begin
@@ -123,126 +119,45 @@ module urn_freelist (
         end
       end
     end
-    count_next = '0;
-    fetch_room = 1'b0;
-    for (int p = 0; p < 5; p++) begin
-      if (pop[p]) begin
-        count_next = count_next | 4'(merged_count - 5'(p));
-        fetch_room = fetch_room | (fetch_demand <= 5'(12 + p));
-      end
-    end
   end
 
-  // gather freed or rebuilt tags
-  // While filling, chunks of eight tags are scanned in ascending order, skipping up to three chunks
-  // without a free tag, so that a cluster of mapped tags costs few cycles.
-  logic [6:0] candidate_tag [8];
-  logic [7:0] candidate_valid;
-  logic       scan_go;
-  logic [3:0] scan_select;
-  logic [4:0] scan_next;
-  logic [7:0] scan_bits;
+  // write what fits in the tail row
+  // The row is built from flops only, the tail buffer followed by the tags staged in the previous cycle,
+  // and its tag count is worked out a cycle ahead. Running, the row takes as many tags as it has slots
+  // left. Filling writes whole rows only, so the 96 tags land as 16 full rows.
+  logic [6:0]  combined_tag [15];
+  logic [3:0]  combined_count;
+  logic [2:0]  write_count;
+  logic [3:0]  tail_left;
+  logic [41:0] write_row;
+  logic [41:0] write_row_mask;
+  logic [6:0]  tail_next [7];
+  logic        write_go;
+  logic        fill_done;
 
-  assign scan_go = filling && tail_count <= 3'd5 && !scan_chunk[4];
+  assign combined_count = 4'(tail_count) + 4'(staged_count);
+  assign write_go = write_count != 3'd0;
+  assign tail_left = combined_count - 4'(write_count);
+  assign fill_done = filling && write_go && tail_row == 5'd15;
 
-  logic [4:0] window_chunk [4];
-  logic [3:0] window_index [4];
-  logic [7:0] window_bits [4];
-
-  for (genvar w = 0; w < 4; w++) begin : g_window
-    assign window_chunk[w] = scan_chunk + 5'(w);
-    assign window_index[w] = window_chunk[w][3:0];
-    assign window_bits[w] = window_chunk[w][4] ? 8'd0 : ~mapped[8*window_index[w] +: 8];
-  end
-
+  // Staged entries above the staged count hold zeros, so they need no mask here.
   always_comb begin
-    logic found;
-    found = 1'b0;
-    scan_select = '0;
-    scan_next = (scan_chunk >= 5'd12) ? 5'd16 : scan_chunk + 5'd4;
-    scan_bits = '0;
-    for (int w = 0; w < 4; w++) begin
-      if (!found && window_bits[w] != 8'd0) begin
-        found = 1'b1;
-        scan_select = window_index[w];
-        scan_next = window_chunk[w] + 5'd1;
-        scan_bits = window_bits[w];
+    for (int k = 0; k < 15; k++) begin
+      combined_tag[k] = '0;
+    end
+    for (int k = 0; k < 7; k++) begin
+      if (3'(k) < tail_count) begin
+        combined_tag[k] = tail_tag[k];
       end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      if (filling) begin
-        candidate_tag[i] = {scan_select, 3'(i)};
-        candidate_valid[i] = scan_go & scan_bits[i];
-      end else if (i < 4) begin
-        candidate_tag[i] = free_tag[7*i +: 7];
-        candidate_valid[i] = running & free_valid[i];
-      end else begin
-        candidate_tag[i] = '0;
-        candidate_valid[i] = 1'b0;
-      end
-    end
-  end
-
-  // compact them behind the tail buffer
-  logic [6:0] compact_tag [8];
-  logic [3:0] candidate_count;
-  logic [6:0] combined_tag [14];
-  logic [3:0] combined_count;
-
-  always_comb begin
-    logic [3:0] rank;
-    rank = '0;
-    for (int k = 0; k < 8; k++) begin
-      compact_tag[k] = '0;
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int k = 0; k < 8; k++) begin
-        if (k <= i && candidate_valid[i] && rank == 4'(k)) begin
-          compact_tag[k] = candidate_tag[i];
-        end
-      end
-      rank = rank + 4'(candidate_valid[i]);
-    end
-    candidate_count = rank;
-  end
-
-  always_comb begin
-    for (int k = 0; k < 14; k++) begin
-      combined_tag[k] = (k < 7 && 3'(k) < tail_count) ? tail_tag[k % 7] : 7'd0;
     end
     for (int c = 0; c < 8; c++) begin
       if (tail_count == 3'(c)) begin
         for (int k = 0; k < 8; k++) begin
-          if (c + k < 14) begin
-            combined_tag[c + k] = compact_tag[k];
+          if (c + k < 15) begin
+            combined_tag[c + k] = staged_tag[k];
           end
         end
       end
-    end
-    combined_count = 4'(tail_count) + candidate_count;
-  end
-
-  // write what fits in the tail row
-  // Running, the row takes as many tags as it has slots left. Filling writes whole rows only, so the
-  // 96 tags land as 16 full rows.
-  logic [2:0]  write_count;
-  logic [2:0]  tail_space;
-  logic [41:0] write_row;
-  logic [41:0] write_row_mask;
-  logic [6:0]  tail_next [7];
-
-  assign tail_space = 3'd6 - tail_position;
-
-  always_comb begin
-    if (filling) begin
-      write_count = (combined_count >= 4'd6) ? 3'd6 : 3'd0;
-    end else if (combined_count < 4'(tail_space)) begin
-      write_count = 3'(combined_count);
-    end else begin
-      write_count = tail_space;
     end
   end
 
@@ -272,6 +187,113 @@ module urn_freelist (
     end
   end
 
+  // gather freed or rebuilt tags
+  // While filling, the first chunk of eight tags that still holds a free tag is found among the next
+  // four, and the first eight free tags of it and the chunk above are taken and marked as used. A chunk
+  // is scanned only when the tail buffer keeps room for eight more tags after the next write.
+  logic [6:0]  candidate_tag [16];
+  logic [15:0] candidate_valid;
+  logic        scan_go;
+  logic        scan_found;
+  logic [3:0]  scan_select;
+  logic [4:0]  scan_next;
+  logic [15:0] scan_bits;
+  logic [15:0] scan_taken;
+  logic [4:0]  window_chunk [5];
+  logic [3:0]  window_index [5];
+  logic [7:0]  window_bits [5];
+
+  assign scan_go = filling && tail_left <= 4'd5 && !scan_chunk[4];
+
+  for (genvar w = 0; w < 5; w++) begin : g_window
+    assign window_chunk[w] = scan_chunk + 5'(w);
+    assign window_index[w] = window_chunk[w][3:0];
+    assign window_bits[w] = window_chunk[w][4] ? 8'd0 : ~mapped[8*window_index[w] +: 8];
+  end
+
+  always_comb begin
+    scan_found = 1'b0;
+    scan_select = '0;
+    scan_next = (scan_chunk >= 5'd12) ? 5'd16 : scan_chunk + 5'd4;
+    scan_bits = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (!scan_found && window_bits[w] != 8'd0) begin
+        scan_found = 1'b1;
+        scan_select = window_index[w];
+        scan_next = window_chunk[w];
+        scan_bits = {window_bits[w+1], window_bits[w]};
+      end
+    end
+  end
+
+  // take the first eight free tags of the two chunks
+  always_comb begin
+    logic [3:0] taken;
+    taken = '0;
+    for (int i = 0; i < 16; i++) begin
+      scan_taken[i] = scan_bits[i] && taken < 4'd8;
+      taken = taken + {3'd0, scan_bits[i]};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      if (filling) begin
+        candidate_tag[i] = {scan_select + 4'(i / 8), 3'(i % 8)};
+        candidate_valid[i] = scan_go & scan_taken[i];
+      end else if (i < 4) begin
+        candidate_tag[i] = free_tag[7*i +: 7];
+        candidate_valid[i] = running & free_valid[i];
+      end else begin
+        candidate_tag[i] = '0;
+        candidate_valid[i] = 1'b0;
+      end
+    end
+  end
+
+  // compact them into the staging register
+  logic [6:0] compact_tag [8];
+  logic [3:0] candidate_count;
+
+  always_comb begin
+    logic [4:0] rank;
+    rank = '0;
+    for (int k = 0; k < 8; k++) begin
+      compact_tag[k] = '0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (k <= i && candidate_valid[i] && rank == 5'(k)) begin
+          compact_tag[k] = candidate_tag[i];
+        end
+      end
+      rank = rank + {4'd0, candidate_valid[i]};
+    end
+    candidate_count = 4'(rank);
+  end
+
+  // count the tags the next row write takes
+  logic [2:0] tail_sum;
+  logic [2:0] tail_position_next;
+  logic [3:0] combined_next;
+  logic [2:0] write_count_next;
+
+  assign tail_sum = tail_position + write_count;
+  assign tail_position_next = (tail_sum == 3'd6) ? 3'd0 : tail_sum;
+  assign combined_next = tail_left + candidate_count;
+
+  always_comb begin
+    if (fill_done) begin
+      write_count_next = '0;
+    end else if (filling) begin
+      write_count_next = (combined_next >= 4'd6) ? 3'd6 : 3'd0;
+    end else if (combined_next < 4'(3'd6 - tail_position_next)) begin
+      write_count_next = 3'(combined_next);
+    end else begin
+      write_count_next = 3'd6 - tail_position_next;
+    end
+  end
+
   // convert a restored head slot to row and position
   // Multiplying by 171/1024 gives the exact quotient by six for every slot below 192.
   logic [4:0]  restore_row;
@@ -283,43 +305,92 @@ module urn_freelist (
   // fetch the next row, or take the written tags directly
   // A read covers only slots written in earlier cycles. When the fetch pointer has caught up with the
   // tail, the tags written this cycle go straight to the head buffer instead. A restore empties the
-  // buffer and reads from the restored head in the same cycle, so the first row arrives one cycle later.
+  // buffer and moves the fetch pointer to the restored head, and the first read follows in the next cycle
+  // because the restored head arrives late from the checkpoint store.
   logic [4:0] from_row;
   logic [2:0] from_position;
   logic       fetch_empty;
-  logic       fetch_allowed;
-  logic       read_go;
-  logic       bypass_go;
+  logic       fetch_enabled;
   logic [2:0] read_size;
-  logic [2:0] fetch_step;
-  logic [2:0] fetch_sum;
-  logic [2:0] tail_sum;
-  logic       write_go;
+  logic [4:0] fetch_demand;
 
-  assign from_row = restore ? restore_row : fetch_row;
-  assign from_position = restore ? restore_position : fetch_position;
+  assign from_row = fetch_row;
+  assign from_position = fetch_position;
   assign fetch_empty = from_row == tail_row && from_position == tail_position;
-  assign fetch_allowed = (running || filling) && (restore || fetch_room);
+  assign fetch_enabled = running || filling;
   assign read_size = (from_row == tail_row) ? tail_position - from_position : 3'd6 - from_position;
-  assign read_go = fetch_allowed && !fetch_empty;
-  assign write_go = write_count != 3'd0;
-  assign bypass_go = fetch_allowed && !restore && fetch_empty && write_go;
-  assign fetch_step = read_go ? read_size : (bypass_go ? write_count : 3'd0);
-  assign fetch_sum = from_position + fetch_step;
+  assign fetch_demand = merged_count + 5'd6 - 5'(fetch_position);
 
-  // count the tags allocation can take next cycle, held and arriving
-  logic [4:0] supply;
-  logic [4:1] available_next;
-
-  assign supply = restore ? 5'(fetch_step) : 5'(count_next) + 5'(fetch_step);
+  // prepare every outcome of the pop
+  // pop arrives late in the cycle, so each count it can take is worked out ahead and pop only selects.
+  logic [4:0] outcome_read;
+  logic [4:0] outcome_bypass;
+  logic [2:0] outcome_step [5];
+  logic [3:0] outcome_count [5];
+  logic [4:1] outcome_available [5];
+  logic [4:0] outcome_row [5];
+  logic [2:0] outcome_position [5];
+  logic [7:0] outcome_head [5];
 
   always_comb begin
-    for (int k = 1; k < 5; k++) begin
-      available_next[k] = supply >= 5'(k);
+    for (int p = 0; p < 5; p++) begin
+      logic       room;
+      logic [4:0] supply;
+      logic [2:0] position_sum;
+      logic [8:0] head_sum;
+      room = !restore && fetch_demand <= 5'(12 + p);
+      outcome_read[p] = fetch_enabled && room && !fetch_empty;
+      outcome_bypass[p] = fetch_enabled && room && fetch_empty && write_go;
+      outcome_step[p] = outcome_read[p] ? read_size : (outcome_bypass[p] ? write_count : 3'd0);
+      outcome_count[p] = restore ? 4'd0 : 4'(merged_count - 5'(p));
+      supply = 5'(outcome_count[p]) + 5'(outcome_step[p]);
+      for (int k = 1; k < 5; k++) begin
+        outcome_available[p][k] = supply >= 5'(k);
+      end
+      position_sum = from_position + outcome_step[p];
+      if (restore) begin
+        outcome_row[p] = restore_row;
+        outcome_position[p] = restore_position;
+      end else if (position_sum == 3'd6) begin
+        outcome_row[p] = from_row + 5'd1;
+        outcome_position[p] = 3'd0;
+      end else begin
+        outcome_row[p] = from_row;
+        outcome_position[p] = position_sum;
+      end
+      head_sum = 9'(head_slot) + 9'(p);
+      outcome_head[p] = restore ? restore_head : (head_sum >= 9'd192) ? 8'(head_sum - 9'd192) : 8'(head_sum);
     end
   end
 
-  assign tail_sum = tail_position + write_count;
+  // select the outcome of this cycle
+  logic       read_go;
+  logic       bypass_go;
+  logic [2:0] fetch_step;
+  logic [3:0] count_next;
+  logic [4:1] available_next;
+  logic [4:0] fetch_row_next;
+  logic [2:0] fetch_position_next;
+  logic [7:0] head_slot_next;
+
+  always_comb begin
+    read_go = |(outcome_read & pop);
+    bypass_go = |(outcome_bypass & pop);
+    fetch_step = '0;
+    count_next = '0;
+    available_next = '0;
+    fetch_row_next = '0;
+    fetch_position_next = '0;
+    head_slot_next = '0;
+    for (int p = 0; p < 5; p++) begin
+      fetch_step = fetch_step | ({3{pop[p]}} & outcome_step[p]);
+      count_next = count_next | ({4{pop[p]}} & outcome_count[p]);
+      available_next = available_next | ({4{pop[p]}} & outcome_available[p]);
+      fetch_row_next = fetch_row_next | ({5{pop[p]}} & outcome_row[p]);
+      fetch_position_next = fetch_position_next | ({3{pop[p]}} & outcome_position[p]);
+      head_slot_next = head_slot_next | ({8{pop[p]}} & outcome_head[p]);
+    end
+  end
 
   urn_freelist_ram u_ram (
     .clk           (clk),
@@ -331,19 +402,6 @@ module urn_freelist (
     .write_data    ({4'd0, write_row}),
     .write_mask    ({4'd0, write_row_mask})
   );
-
-  // step the head slot modulo 192
-  logic [8:0] head_sum;
-  logic [2:0] pop_count;
-
-  always_comb begin
-    pop_count = '0;
-    for (int p = 1; p < 5; p++) begin
-      pop_count = pop_count | (pop[p] ? 3'(p) : 3'd0);
-    end
-  end
-
-  assign head_sum = 9'(head_slot) + 9'(pop_count);
 
   // update pointers and counts
   always_ff @(posedge clk) begin
@@ -359,6 +417,8 @@ module urn_freelist (
       tail_row <= '0;
       tail_position <= '0;
       tail_count <= '0;
+      staged_count <= '0;
+      write_count <= '0;
       fetch_pending <= 1'b0;
       fetch_bypass <= 1'b0;
       fetch_start <= '0;
@@ -374,21 +434,11 @@ module urn_freelist (
         scan_chunk <= scan_next;
       end
 
-      if (restore) begin
-        head_slot <= restore_head;
-        head_count <= '0;
-      end else begin
-        head_slot <= (head_sum >= 9'd192) ? 8'(head_sum - 9'd192) : head_sum[7:0];
-        head_count <= count_next;
-      end
+      head_slot <= head_slot_next;
+      head_count <= count_next;
       available <= available_next;
-      if (fetch_sum == 3'd6) begin
-        fetch_row <= from_row + 5'd1;
-        fetch_position <= '0;
-      end else begin
-        fetch_row <= from_row;
-        fetch_position <= fetch_sum;
-      end
+      fetch_row <= fetch_row_next;
+      fetch_position <= fetch_position_next;
 
       fetch_pending <= read_go || bypass_go;
       fetch_bypass <= bypass_go;
@@ -399,16 +449,17 @@ module urn_freelist (
 
       if (tail_sum == 3'd6) begin
         tail_row <= tail_row + 5'd1;
-        tail_position <= '0;
-      end else begin
-        tail_position <= tail_sum;
       end
-      tail_count <= 3'(combined_count - 4'(write_count));
+      tail_position <= tail_position_next;
+      tail_count <= 3'(tail_left);
+      staged_count <= candidate_count;
+      write_count <= write_count_next;
 
       // The last of the 16 rows ends the fill. Tags beyond the 96th can only come from a corrupt map.
-      if (filling && write_go && tail_row == 5'd15) begin
+      if (fill_done) begin
         mode <= MODE_RUN;
         tail_count <= '0;
+        staged_count <= '0;
       end
     end
   end
@@ -416,6 +467,7 @@ module urn_freelist (
   // hold the tags in gated banks
   logic head_clk;
   logic tail_clk;
+  logic staged_clk;
   logic bypass_clk;
   logic mapped_clk;
 
@@ -434,7 +486,7 @@ module urn_freelist (
 
   urn_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (tail_count != 3'd0 || candidate_valid != 8'd0),
+    .enable      (combined_count != 4'd0),
     .test_enable (test_enable),
     .gated_clk   (tail_clk)
   );
@@ -442,6 +494,19 @@ module urn_freelist (
   always_ff @(posedge tail_clk) begin
     for (int k = 0; k < 7; k++) begin
       tail_tag[k] <= tail_next[k];
+    end
+  end
+
+  urn_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (candidate_valid != 16'd0),
+    .test_enable (test_enable),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      staged_tag[k] <= compact_tag[k];
     end
   end
 
@@ -456,15 +521,26 @@ module urn_freelist (
     bypass_row <= write_row;
   end
 
+  // mark arriving quarters, and the tags taken by the fill
+  logic [127:0] taken_mask;
+
+  assign taken_mask = (scan_go && scan_found) ? 128'(scan_taken) << (8 * scan_select) : 128'd0;
+
   urn_clock_gate u_mapped_gate (
     .clk         (clk),
-    .enable      (clear || (mode == MODE_MARK && mark_valid)),
+    .enable      (clear || (mode == MODE_MARK && mark_valid) || (scan_go && scan_found)),
     .test_enable (test_enable),
     .gated_clk   (mapped_clk)
   );
 
   always_ff @(posedge mapped_clk) begin
-    mapped <= clear ? 128'd0 : (mapped | mark_mask);
+    if (clear) begin
+      mapped <= '0;
+    end else if (mode == MODE_MARK) begin
+      mapped <= mapped | mark_mask;
+    end else begin
+      mapped <= mapped | taken_mask;
+    end
   end
 
   // show the oldest four tags

@@ -34,33 +34,44 @@ module urn_rename_stage (
   logic [6:0] map [64];
 
   // take the new tags from the head buffers
+  // The head tags are late (a row may arrive from the macro in this cycle), so every select is decoded
+  // from the queue flops and the tags pass one AND-OR level.
   logic [6:0] new_tag [4];
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      logic [1:0]  index;
-      logic [27:0] tags;
+      logic [1:0] index;
       index = (l == 0) ? 2'd0 : alloc_index[2*l-2 +: 2];
-      tags = dst_arch[6*l+5] ? fp_head_tags : int_head_tags;
-      new_tag[l] = tags[7*index +: 7];
+      new_tag[l] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (index == 2'(i)) begin
+          new_tag[l] = new_tag[l] | ({7{!dst_arch[6*l+5]}} & int_head_tags[7*i +: 7])
+                                  | ({7{dst_arch[6*l+5]}} & fp_head_tags[7*i +: 7]);
+        end
+      end
     end
   end
 
   // read the sources and apply the in-group matches
+  // At most one earlier lane matches a source, so the map read and the new tags meet in one AND-OR.
   always_comb begin
     for (int k = 0; k < 12; k++) begin
-      logic [6:0] tag;
-      tag = map[src_arch[6*k +: 6]];
+      logic       matched;
+      logic [6:0] forwarded;
+      matched = 1'b0;
+      forwarded = '0;
       for (int j = 0; j < 3; j++) begin
-        if (j < k / 3 && src_match[3*(k/3)*(k/3-1)/2 + (k/3)*(k%3) + j]) begin
-          tag = new_tag[j];
+        if (j < k / 3) begin
+          matched = matched | src_match[3*(k/3)*(k/3-1)/2 + (k/3)*(k%3) + j];
+          forwarded = forwarded | ({7{src_match[3*(k/3)*(k/3-1)/2 + (k/3)*(k%3) + j]}} & new_tag[j]);
         end
       end
-      src_tag[7*k +: 7] = src_valid[k] ? tag : 7'd0;
+      src_tag[7*k +: 7] = ({7{src_valid[k] && !matched}} & map[src_arch[6*k +: 6]])
+                        | ({7{src_valid[k]}} & forwarded);
       src_fp[k] = src_valid[k] & src_arch[6*k+5];
     end
     for (int l = 0; l < 4; l++) begin
-      dst_tag[7*l +: 7] = dst_valid[l] ? new_tag[l] : 7'd0;
+      dst_tag[7*l +: 7] = {7{dst_valid[l]}} & new_tag[l];
       dst_fp[l] = dst_valid[l] & dst_arch[6*l+5];
     end
   end

@@ -113,6 +113,12 @@ def centre(box):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
+def shrink(box):
+    # A cell of a global placement is judged by its centre, because legalization still moves it
+    x, y = centre(box)
+    return (x, y, x + 1, y + 1)
+
+
 def point_in(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
@@ -192,7 +198,7 @@ def find_fences(block):
     return fences
 
 
-def check_fences(block, fences, instances):
+def check_fences(block, fences, instances, rough):
     heading("fences: one per copy, at least %.1f um apart, every cell of a copy inside its own" % FENCE_GAP_UM)
     for copy in COPIES:
         if copy not in fences:
@@ -229,10 +235,10 @@ def check_fences(block, fences, instances):
                 owner = copy
         if owner in COPIES:
             counts[owner] += 1
-            if not inside_any(box, fences[owner][1]):
+            if not inside_any(shrink(box) if rough else box, fences[owner][1]):
                 strays[owner].append(inst.getName())
         else:
-            if any(overlaps(box, fence) for copy in COPIES for fence in fences[copy][1]):
+            if any(overlaps(shrink(box) if rough else box, fence) for copy in COPIES for fence in fences[copy][1]):
                 intruders.append(inst.getName())
     for copy in COPIES:
         names = strays[copy]
@@ -381,7 +387,7 @@ def check_macros(block, fences, macros):
            "%d free-list macros with pins toward the fence edge%s" % (len(facing_out), (": " + "; ".join(facing_out[:4])) if facing_out else ""))
 
 
-def check_keepouts(block, macros, instances):
+def check_keepouts(block, macros, instances, rough):
     heading("keep-outs: no standard cell on a macro, its halo or a hard placement blockage")
     keepouts = []
     for inst in macros:
@@ -401,7 +407,7 @@ def check_keepouts(block, macros, instances):
         if master.isBlock() or PHYSICAL_ONLY.match(master.getName()):
             continue
         for name, keepout in keepouts:
-            if overlaps(box, keepout):
+            if overlaps(shrink(box) if rough else box, keepout):
                 hits.append("%s on %s" % (inst.getName(), name))
                 break
     report("keepouts", not hits, "%d keep-outs (%d macros, %d hard blockages), %d cells on them%s"
@@ -705,11 +711,13 @@ def main():
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
     parser.add_argument("--scripts", nargs="*", help="flow scripts searched for set_routing_layers (default flow/*.tcl)")
     parser.add_argument("--revision", choices=sorted(UTILIZATION_PCT), default="base")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is not legalized yet: judge fences and keep-outs by cell centres")
     parser.add_argument("--scan", choices=("none", "swapped", "stitched"), default="stitched",
                         help="scan state that this database must have reached")
     options = parser.parse_args()
 
-    print("floorplan check of %s" % options.database, flush=True)
+    print("floorplan check of %s%s" % (options.database, " (global placement, cells judged by their centres)" if options.global_placement else ""), flush=True)
     try:
         options.config = options.config or ["flow/config.mk"]
         for config in options.config:
@@ -729,10 +737,10 @@ def main():
         fences = find_fences(block)
 
         check_outline(block, options.config)
-        check_fences(block, fences, instances)
+        check_fences(block, fences, instances, options.global_placement)
         check_utilization(block, fences, instances, options.revision)
         check_macros(block, fences, macros)
-        check_keepouts(block, macros, instances)
+        check_keepouts(block, macros, instances, options.global_placement)
         check_pins(block, fences, options.pin_order)
         check_scan(block, instances, options.scan)
         check_layers(block, options.config, options.scripts if options.scripts is not None else sorted(glob.glob("flow/*.tcl")))

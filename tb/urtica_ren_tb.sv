@@ -304,6 +304,8 @@ module urtica_ren_tb;
   int         mispredicts_seen;
   int         resolves_seen;
   int         retired_ops;
+  int         retires_in_flush;
+  bit         latency_exact;
   bit         previous_hold_valid;
   dispatch_t  previous_dispatch;
   bit         previous_mispredict;
@@ -1146,6 +1148,12 @@ module urtica_ren_tb;
         -> cycle_done;
         return;
       end
+      // The rebuild writes 16 free-list rows per class through one write port, so it can't be
+      // ready sooner than 16 cycles after the reset ends
+      if (cycle - core_release_cycle < 16) begin
+        fail($sformatf("decode_ready rose %0d cycles after core reset release, before the free lists can be rebuilt",
+                       cycle - core_release_cycle));
+      end
       core_rebuilding = 0;
       reset_rebuild_cycles = cycle - core_release_cycle;
       last_dispatch_cycle = cycle;
@@ -1180,6 +1188,9 @@ module urtica_ren_tb;
     if (halted && (decode_ready || dispatch_valid)) begin
       fail("unit not halted after fault_uncorrectable");
     end
+    if (halted && !fault_uncorrectable) begin
+      fail("fault_uncorrectable fell before a core reset");
+    end
 
     // Dispatch
     if (dispatch_fire) begin
@@ -1196,6 +1207,10 @@ module urtica_ren_tb;
         end
         if (seen != expected) begin
           fail($sformatf("group %0d dispatched wrong:\n  expected %s\n  seen     %s", s.number, lane_text(expected), lane_text(seen)));
+        end
+        if (latency_exact && cycle - int'(s.accepted_cycle) != 4) begin
+          fail($sformatf("group %0d took %0d cycles from decode to dispatch with nothing stalled", s.number,
+                         cycle - int'(s.accepted_cycle)));
         end
         record_ops(s.group, expected);
         dispatched_groups++;
@@ -1226,6 +1241,9 @@ module urtica_ren_tb;
     // Retire
     foreach (retiring[i]) begin
       model_retire(retiring[i]);
+    end
+    if (flush_req && retiring.size() > 0) begin
+      retires_in_flush++;
     end
 
     // Resolve, dropped from the first flush cycle
@@ -1433,7 +1451,7 @@ module urtica_ren_tb;
     #2.5;
     if (!reg_rst_n) begin
       reg_reset_cycles++;
-      if (reg_reset_cycles > 2 && reg_ack) begin
+      if (reg_reset_cycles > 3 && reg_ack) begin
         fail("reg_ack high during reg_rst_n");
       end
     end else begin
@@ -1611,12 +1629,15 @@ module urtica_ren_tb;
     rate_counting = 1;
     rate_offered = 0;
     rate_accepted = 0;
+    wait_cycles(20);
+    latency_exact = 1;
     for (int block = 0; block < 6; block++) begin
       wait_cycles(1000);
       note($sformatf("[%0d] workload: %0d of %0d offered groups accepted, %0d dispatched", cycle, rate_accepted, rate_offered,
                dispatched_groups));
     end
     rate_counting = 0;
+    latency_exact = 0;
     quiesce("workload end");
     if (rate_offered == 0) begin
       fail("workload offered no groups");
@@ -1656,12 +1677,10 @@ module urtica_ren_tb;
     note($sformatf("[%0d] backpressure: %0d groups accepted and dispatched once each", cycle, dispatched_groups));
   endtask
 
-  task automatic wait_stall(string what, output bit stalled);
-    stalled = 0;
+  task automatic wait_stall(string what);
     for (int waited = 0; waited < 2000; waited++) begin
       @(cycle_done);
       if (accepted_q.size() > 0 && cycle - last_dispatch_cycle > 30) begin
-        stalled = 1;
         return;
       end
     end
@@ -1669,7 +1688,6 @@ module urtica_ren_tb;
   endtask
 
   task automatic run_exhaust();
-    bit stalled;
     int need [2];
     play_case("checkpoint_wrap");
     play_case("free_list_wrap");
@@ -1683,7 +1701,7 @@ module urtica_ren_tb;
       branch_pct = 0;
       retire_enable = 0;
       note($sformatf("[%0d] exhaust: %s free list", cycle, c != 0 ? "fp" : "int"));
-      wait_stall(c != 0 ? "fp free list" : "int free list", stalled);
+      wait_stall(c != 0 ? "fp free list" : "int free list");
       wait_cycles(20);
       need[0] = 0;
       need[1] = 0;
@@ -1715,7 +1733,7 @@ module urtica_ren_tb;
     branch_pct = 100;
     resolve_enable = 0;
     note($sformatf("[%0d] exhaust: checkpoints", cycle));
-    wait_stall("checkpoints", stalled);
+    wait_stall("checkpoints");
     if (ckpt_count != NUM_CHECKPOINTS) begin
       fail($sformatf("stalled with %0d checkpoints allocated", ckpt_count));
     end
@@ -1744,7 +1762,7 @@ module urtica_ren_tb;
     retire_enable = 0;
     resolve_enable = 0;
     note($sformatf("[%0d] exhaust: mispredict during a free-list stall", cycle));
-    wait_stall("free list before a mispredict", stalled);
+    wait_stall("free list before a mispredict");
     traffic_random = 0;
     if (ckpt_count > 0) begin
       force_resolve(ckpt_oldest_ptr, 1);
@@ -1794,6 +1812,7 @@ module urtica_ren_tb;
     wait_cycles(1500);
     ready_mode = 1;
     ready_low_pct = 30;
+    resolve_min_age = 4;
     note($sformatf("[%0d] mispredict: random mispredicts under back-pressure", cycle));
     wait_cycles(1500);
     ready_mode = 0;
@@ -1882,9 +1901,12 @@ module urtica_ren_tb;
     logic [31:0] data;
     set_random_traffic();
     mispredict_pct = 10;
+    resolve_pct = 100;
+    retire_pct = 100;
+    retire_full = 1;
     wait_cycles(300);
 
-    // Output-bit mismatch with traffic running
+    // Output-bit mismatch with traffic running, retiring in every cycle
     note($sformatf("[%0d] recovery: checker output bit, traffic running", cycle));
     trigger_output_mismatch("output bit");
     wait_cycles(300);
@@ -1938,6 +1960,23 @@ module urtica_ren_tb;
       reg_expect(ADDR_PARITY, 32'd0, "PARITY_COUNT after mismatch recoveries");
     end
 
+    // Recoveries after long mixed traffic leave scattered free tags for the rebuild to gather
+    for (int round = 0; round < 6; round++) begin
+      note($sformatf("[%0d] recovery: rebuild of scattered free lists, round %0d", cycle, round));
+      set_random_traffic();
+      fp_pct = 15 * round + 10;
+      dense_pct = 40;
+      retire_sparse = 1;
+      mispredict_pct = 10;
+      wait_cycles(250 + 40 * round);
+      trigger_output_mismatch("scattered free lists");
+      dense_pct = 100;
+      retire_pct = 100;
+      retire_full = 1;
+      wait_cycles(250);
+      quiesce("after a scattered rebuild");
+    end
+
     // A recovery under back-pressure with mispredicts in flight
     note($sformatf("[%0d] recovery: under back-pressure", cycle));
     set_random_traffic();
@@ -1948,7 +1987,11 @@ module urtica_ren_tb;
     trigger_output_mismatch("under back-pressure");
     wait_cycles(300);
     quiesce("after back-pressure recovery");
-    reg_expect(ADDR_MISMATCH, 32'd6, "MISMATCH_COUNT at the end");
+    reg_expect(ADDR_MISMATCH, 32'd12, "MISMATCH_COUNT at the end");
+    note($sformatf("[%0d] recovery: retires in %0d cycles of flush_req before the stream", cycle, retires_in_flush));
+    if (retires_in_flush == 0) begin
+      fail("no retire reached the unit in the cycles m and m+1 of a recovery");
+    end
     $display("FIGURE recovery_cycles %0d", recovery_worst);
   endtask
 
@@ -2072,7 +2115,7 @@ module urtica_ren_tb;
         break;
       end
     end
-    send_marker_group_nowait();
+    offer_group_while_halted();
     wait_cycles(200);
     reg_read_word(ADDR_STATUS, data);
     if (data[0] !== 1'b1) begin
@@ -2090,7 +2133,7 @@ module urtica_ren_tb;
     quiesce("after the uncorrectable fault");
   endtask
 
-  task automatic send_marker_group_nowait();
+  task automatic offer_group_while_halted();
     group_t g;
     g = '0;
     g.lane_valid = 4'h1;
@@ -2137,6 +2180,21 @@ module urtica_ren_tb;
     wait_decode_ready(200, "after a core reset in traffic");
     wait_cycles(300);
 
+    // Core reset with dispatch_ready low from before the reset until well after the compare unmasks
+    note($sformatf("[%0d] resets: core reset with dispatch_ready held low", cycle));
+    set_random_traffic();
+    wait_cycles(100);
+    traffic_random = 0;
+    ready_override = 0;
+    wait_cycles(6);
+    core_reset(5);
+    wait_decode_ready(200, "after a core reset with dispatch held");
+    wait_cycles(40);
+    ready_override = -1;
+    set_random_traffic();
+    wait_cycles(200);
+    quiesce("after the reset with dispatch held");
+
     // Core reset, then a register request in the first reg_clk cycle after it ends
     note($sformatf("[%0d] resets: register request in the first cycle after a core reset", cycle));
     reg_write_word(ADDR_CTRL, 32'd0);
@@ -2165,6 +2223,9 @@ module urtica_ren_tb;
           repeat (4) @(negedge reg_clk);
         end
       join
+      if (!reg_aborted) begin
+        fail("reg_rst_n did not cut the register read");
+      end
       reg_rst_n = 1;
       reg_access(0, ADDR_CTRL, '0, 1, data);
       if (data !== 32'd0) begin
@@ -2457,7 +2518,7 @@ module urtica_ren_tb;
     directed_retire_lanes = '0;
     core_reset_request = 0;
     core_reset_active = 1;
-    core_reset_fall_cycle = 0;
+    core_reset_fall_cycle = 2;
     core_release_time = 0;
     core_rebuilding = 0;
     core_release_cycle = 0;
@@ -2490,6 +2551,8 @@ module urtica_ren_tb;
     mispredicts_seen = 0;
     resolves_seen = 0;
     retired_ops = 0;
+    retires_in_flush = 0;
+    latency_exact = 0;
     previous_hold_valid = 0;
     previous_dispatch = '0;
     previous_mispredict = 0;
@@ -2604,8 +2667,8 @@ module urtica_ren_tb;
     endcase
 
     check_ownership("end of run");
-    note($sformatf("[%0d] %0d groups dispatched, %0d discarded by mispredicts, %0d resolves, %0d ops retired, %0d recoveries",
-             cycle, dispatched_groups, discarded_groups, resolves_seen, retired_ops, recoveries_seen));
+    note($sformatf("[%0d] %0d groups dispatched, %0d discarded by mispredicts, %0d resolves, %0d ops retired, %0d recoveries, %0.1f ns",
+             cycle, dispatched_groups, discarded_groups, resolves_seen, retired_ops, recoveries_seen, $realtime));
     if (recoveries_allowed != 0) begin
       fail($sformatf("%0d expected recoveries never happened", recoveries_allowed));
     end

@@ -1,0 +1,49 @@
+# Fill, final database and final timing
+
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+load_corners_stage route
+
+# Fill every row gap with plain fillers. Decap cells added after routing can break spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Write the database and the DEF before extraction, which drops the router's patches
+save_stage final
+write_def [file join $build_dir final.def]
+
+# Extract parasitics and annotate both corners. The kit has one set of extraction rules, so both corners read
+# the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef [file join $build_dir final.spef]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Report setup at SS and hold at FF, with the worst paths
+report_corners final
+set timing [file join $report_dir final_timing.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $timing
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $timing
+report_clock_skew -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_checks -path_delay max -scenes slow -group_path_count 1 -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 1 -format full_clock_expanded -digits 1
+puts "finish: worst paths in $timing"
+
+# Count the router's violations
+set violations 0
+set drc_report [file join $report_dir route_drc.rpt]
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} { incr violations }
+  }
+  close $handle
+  puts "finish: $violations router violations in $drc_report"
+} else {
+  puts "finish: no router report at $drc_report"
+}
+report_design_area
