@@ -73,16 +73,18 @@ module urn_freelist (
   logic [4:0]   scan_chunk;
 
   // merge the arriving row behind the held tags
-  // The arriving row is used in the cycle it leaves the macro, so allocation sees it at once. The row
-  // selects depend on flops only and the macro data passes one AND-OR level. The fetch that brought the
-  // row was only issued when the buffer had room for it after the pop of that cycle, so the merged list
-  // never holds more than twelve tags.
+  // The arriving row is used in the cycle it leaves the macro, so allocation sees it at once. The selects
+  // of the four oldest positions, which feed allocation, are registered a cycle ahead, so the tags pass
+  // one AND-OR level. The fetch that brought the row was only issued when the buffer had room for it after
+  // the pop of that cycle, so the merged list never holds more than twelve tags.
   logic [41:0] arriving_row;
   logic [2:0]  arriving_count;
   logic [6:0]  merged_tag [12];
   logic [4:0]  merged_count;
   logic [11:0] held_select;
   logic [5:0]  row_select [12];
+  logic [3:0]  first_held;
+  logic [5:0]  first_row [4];
 
   assign arriving_row = fetch_bypass ? bypass_row : ram_read_data[41:0];
   assign arriving_count = fetch_pending ? fetch_size : 3'd0;
@@ -90,10 +92,15 @@ module urn_freelist (
 
   always_comb begin
     for (int i = 0; i < 12; i++) begin
-      held_select[i] = 4'(i) < head_count;
-      for (int j = 0; j < 6; j++) begin
-        row_select[i][j] = !held_select[i] && 5'(i) < merged_count
-                           && 5'(fetch_start) + 5'(i) == 5'(head_count) + 5'(j);
+      if (i < 4) begin
+        held_select[i] = first_held[i];
+        row_select[i] = first_row[i % 4];
+      end else begin
+        held_select[i] = 4'(i) < head_count;
+        for (int j = 0; j < 6; j++) begin
+          row_select[i][j] = !held_select[i] && 5'(i) < merged_count
+                             && 5'(fetch_start) + 5'(i) == 5'(head_count) + 5'(j);
+        end
       end
     end
   end
@@ -140,7 +147,7 @@ module urn_freelist (
   assign tail_left = combined_count - 4'(write_count);
   assign fill_done = filling && write_go && tail_row == 5'd15;
 
-  // Staged entries above the staged count hold zeros, so they need no mask here.
+  // Staged entries above the staged count are never written into a row, so they need no mask here.
   always_comb begin
     for (int k = 0; k < 15; k++) begin
       combined_tag[k] = '0;
@@ -191,14 +198,11 @@ module urn_freelist (
   // While filling, the first chunk of eight tags that still holds a free tag is found among the next
   // four, and the first eight free tags of it and the chunk above are taken and marked as used. A chunk
   // is scanned only when the tail buffer keeps room for eight more tags after the next write.
-  logic [6:0]  candidate_tag [16];
-  logic [15:0] candidate_valid;
   logic        scan_go;
   logic        scan_found;
   logic [3:0]  scan_select;
   logic [4:0]  scan_next;
   logic [15:0] scan_bits;
-  logic [15:0] scan_taken;
   logic [4:0]  window_chunk [5];
   logic [3:0]  window_index [5];
   logic [7:0]  window_bits [5];
@@ -226,50 +230,78 @@ module urn_freelist (
     end
   end
 
-  // take the first eight free tags of the two chunks
+  // rank the free tags of the two chunks, four at a time
+  // Ranks are built from group counts rather than a running sum, to keep the fill path shallow.
+  logic [2:0] group_count [4];
+  logic [4:0] group_base [4];
+  logic [4:0] scan_rank [16];
+  logic [4:0] scan_total;
+  logic [15:0] scan_taken;
+
   always_comb begin
-    logic [3:0] taken;
-    taken = '0;
+    for (int g = 0; g < 4; g++) begin
+      group_count[g] = 3'({2'd0, scan_bits[4*g]}) + 3'({2'd0, scan_bits[4*g+1]})
+                     + 3'({2'd0, scan_bits[4*g+2]}) + 3'({2'd0, scan_bits[4*g+3]});
+    end
+    group_base[0] = '0;
+    group_base[1] = 5'(group_count[0]);
+    group_base[2] = 5'(group_count[0]) + 5'(group_count[1]);
+    group_base[3] = 5'(group_count[0]) + 5'(group_count[1]) + 5'(group_count[2]);
+    scan_total = group_base[3] + 5'(group_count[3]);
     for (int i = 0; i < 16; i++) begin
-      scan_taken[i] = scan_bits[i] && taken < 4'd8;
-      taken = taken + {3'd0, scan_bits[i]};
+      logic [4:0] below;
+      below = group_base[i / 4];
+      for (int m = 0; m < 3; m++) begin
+        if (m < i % 4) begin
+          below = below + {4'd0, scan_bits[4*(i/4) + m]};
+        end
+      end
+      scan_rank[i] = below;
+      scan_taken[i] = scan_bits[i] && below < 5'd8;
     end
   end
 
+  // rank the freed tags in lane order
+  logic [1:0] free_rank [4];
+  logic [2:0] free_total;
+
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      if (filling) begin
-        candidate_tag[i] = {scan_select + 4'(i / 8), 3'(i % 8)};
-        candidate_valid[i] = scan_go & scan_taken[i];
-      end else if (i < 4) begin
-        candidate_tag[i] = free_tag[7*i +: 7];
-        candidate_valid[i] = running & free_valid[i];
-      end else begin
-        candidate_tag[i] = '0;
-        candidate_valid[i] = 1'b0;
-      end
+    logic [2:0] below;
+    below = '0;
+    for (int l = 0; l < 4; l++) begin
+      free_rank[l] = 2'(below);
+      below = below + {2'd0, free_valid[l]};
     end
+    free_total = below;
   end
 
   // compact them into the staging register
+  // A taken fill tag has the same rank among the taken tags as among the free ones, so one ranking serves.
   logic [6:0] compact_tag [8];
   logic [3:0] candidate_count;
+  logic       candidate_any;
 
   always_comb begin
-    logic [4:0] rank;
-    rank = '0;
     for (int k = 0; k < 8; k++) begin
       compact_tag[k] = '0;
-    end
-    for (int i = 0; i < 16; i++) begin
-      for (int k = 0; k < 8; k++) begin
-        if (k <= i && candidate_valid[i] && rank == 5'(k)) begin
-          compact_tag[k] = candidate_tag[i];
+      for (int i = 0; i < 16; i++) begin
+        if (filling) begin
+          if (scan_go && scan_taken[i] && scan_rank[i] == 5'(k)) begin
+            compact_tag[k] = compact_tag[k] | {scan_select + 4'(i / 8), 3'(i % 8)};
+          end
+        end else if (i < 4) begin
+          if (running && free_valid[i] && 5'(free_rank[i]) == 5'(k)) begin
+            compact_tag[k] = compact_tag[k] | free_tag[7*i +: 7];
+          end
         end
       end
-      rank = rank + {4'd0, candidate_valid[i]};
     end
-    candidate_count = 4'(rank);
+    if (filling) begin
+      candidate_count = !scan_go ? 4'd0 : (scan_total > 5'd8) ? 4'd8 : 4'(scan_total);
+    end else begin
+      candidate_count = running ? 4'(free_total) : 4'd0;
+    end
+    candidate_any = candidate_count != 4'd0;
   end
 
   // count the tags the next row write takes
@@ -307,18 +339,14 @@ module urn_freelist (
   // tail, the tags written this cycle go straight to the head buffer instead. A restore empties the
   // buffer and moves the fetch pointer to the restored head, and the first read follows in the next cycle
   // because the restored head arrives late from the checkpoint store.
-  logic [4:0] from_row;
-  logic [2:0] from_position;
   logic       fetch_empty;
   logic       fetch_enabled;
   logic [2:0] read_size;
   logic [4:0] fetch_demand;
 
-  assign from_row = fetch_row;
-  assign from_position = fetch_position;
-  assign fetch_empty = from_row == tail_row && from_position == tail_position;
+  assign fetch_empty = fetch_row == tail_row && fetch_position == tail_position;
   assign fetch_enabled = running || filling;
-  assign read_size = (from_row == tail_row) ? tail_position - from_position : 3'd6 - from_position;
+  assign read_size = (fetch_row == tail_row) ? tail_position - fetch_position : 3'd6 - fetch_position;
   assign fetch_demand = merged_count + 5'd6 - 5'(fetch_position);
 
   // prepare every outcome of the pop
@@ -331,6 +359,8 @@ module urn_freelist (
   logic [4:0] outcome_row [5];
   logic [2:0] outcome_position [5];
   logic [7:0] outcome_head [5];
+  logic [3:0] outcome_held [5];
+  logic [5:0] outcome_first [5][4];
 
   always_comb begin
     for (int p = 0; p < 5; p++) begin
@@ -338,32 +368,37 @@ module urn_freelist (
       logic [4:0] supply;
       logic [2:0] position_sum;
       logic [8:0] head_sum;
-      room = !restore && fetch_demand <= 5'(12 + p);
+      room = fetch_demand <= 5'(12 + p);
       outcome_read[p] = fetch_enabled && room && !fetch_empty;
       outcome_bypass[p] = fetch_enabled && room && fetch_empty && write_go;
       outcome_step[p] = outcome_read[p] ? read_size : (outcome_bypass[p] ? write_count : 3'd0);
-      outcome_count[p] = restore ? 4'd0 : 4'(merged_count - 5'(p));
+      outcome_count[p] = 4'(merged_count - 5'(p));
       supply = 5'(outcome_count[p]) + 5'(outcome_step[p]);
       for (int k = 1; k < 5; k++) begin
         outcome_available[p][k] = supply >= 5'(k);
       end
-      position_sum = from_position + outcome_step[p];
-      if (restore) begin
-        outcome_row[p] = restore_row;
-        outcome_position[p] = restore_position;
-      end else if (position_sum == 3'd6) begin
-        outcome_row[p] = from_row + 5'd1;
+      position_sum = fetch_position + outcome_step[p];
+      if (position_sum == 3'd6) begin
+        outcome_row[p] = fetch_row + 5'd1;
         outcome_position[p] = 3'd0;
       end else begin
-        outcome_row[p] = from_row;
+        outcome_row[p] = fetch_row;
         outcome_position[p] = position_sum;
       end
+      for (int i = 0; i < 4; i++) begin
+        outcome_held[p][i] = 4'(i) < outcome_count[p];
+        for (int j = 0; j < 6; j++) begin
+          outcome_first[p][i][j] = !outcome_held[p][i] && 5'(i) < supply
+                                   && 5'(fetch_position) + 5'(i) == 5'(outcome_count[p]) + 5'(j);
+        end
+      end
       head_sum = 9'(head_slot) + 9'(p);
-      outcome_head[p] = restore ? restore_head : (head_sum >= 9'd192) ? 8'(head_sum - 9'd192) : 8'(head_sum);
+      outcome_head[p] = (head_sum >= 9'd192) ? 8'(head_sum - 9'd192) : 8'(head_sum);
     end
   end
 
   // select the outcome of this cycle
+  // The restore terms come last, because the restored head is late from the checkpoint store.
   logic       read_go;
   logic       bypass_go;
   logic [2:0] fetch_step;
@@ -372,10 +407,12 @@ module urn_freelist (
   logic [4:0] fetch_row_next;
   logic [2:0] fetch_position_next;
   logic [7:0] head_slot_next;
+  logic [3:0] first_held_next;
+  logic [5:0] first_row_next [4];
 
   always_comb begin
-    read_go = |(outcome_read & pop);
-    bypass_go = |(outcome_bypass & pop);
+    read_go = !restore && |(outcome_read & pop);
+    bypass_go = !restore && |(outcome_bypass & pop);
     fetch_step = '0;
     count_next = '0;
     available_next = '0;
@@ -390,12 +427,31 @@ module urn_freelist (
       fetch_position_next = fetch_position_next | ({3{pop[p]}} & outcome_position[p]);
       head_slot_next = head_slot_next | ({8{pop[p]}} & outcome_head[p]);
     end
+    first_held_next = '0;
+    for (int i = 0; i < 4; i++) begin
+      first_row_next[i] = '0;
+      for (int p = 0; p < 5; p++) begin
+        first_held_next[i] = first_held_next[i] | (pop[p] & outcome_held[p][i]);
+        first_row_next[i] = first_row_next[i] | ({6{pop[p]}} & outcome_first[p][i]);
+      end
+    end
+    if (restore) begin
+      first_held_next = '0;
+      for (int i = 0; i < 4; i++) begin
+        first_row_next[i] = '0;
+      end
+      count_next = '0;
+      available_next = '0;
+      fetch_row_next = restore_row;
+      fetch_position_next = restore_position;
+      head_slot_next = restore_head;
+    end
   end
 
   urn_freelist_ram u_ram (
     .clk           (clk),
     .read_enable   (read_go),
-    .read_address  (from_row),
+    .read_address  (fetch_row),
     .read_data     (ram_read_data),
     .write_enable  (write_go),
     .write_address (tail_row),
@@ -411,6 +467,10 @@ module urn_freelist (
       scan_chunk <= '0;
       head_slot <= '0;
       head_count <= '0;
+      first_held <= '0;
+      for (int i = 0; i < 4; i++) begin
+        first_row[i] <= '0;
+      end
       available <= '0;
       fetch_row <= '0;
       fetch_position <= '0;
@@ -436,6 +496,10 @@ module urn_freelist (
 
       head_slot <= head_slot_next;
       head_count <= count_next;
+      first_held <= first_held_next;
+      for (int i = 0; i < 4; i++) begin
+        first_row[i] <= first_row_next[i];
+      end
       available <= available_next;
       fetch_row <= fetch_row_next;
       fetch_position <= fetch_position_next;
@@ -443,7 +507,7 @@ module urn_freelist (
       fetch_pending <= read_go || bypass_go;
       fetch_bypass <= bypass_go;
       if (read_go || bypass_go) begin
-        fetch_start <= from_position;
+        fetch_start <= fetch_position;
         fetch_size <= fetch_step;
       end
 
@@ -499,7 +563,7 @@ module urn_freelist (
 
   urn_clock_gate u_staged_gate (
     .clk         (clk),
-    .enable      (candidate_valid != 16'd0),
+    .enable      (candidate_any),
     .test_enable (test_enable),
     .gated_clk   (staged_clk)
   );

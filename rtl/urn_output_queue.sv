@@ -33,9 +33,9 @@ module urn_output_queue (
 
   localparam int WIDTH = 4 + 84 + 12 + 12 + 28 + 4 + 4 + 1 + 5;
 
-  // Two entries keep one group per cycle flowing: one waits for the pin stage while the rename stage
-  // writes the next. room comes from the count alone so that the stall decision does not wait for the
-  // out_ready wire from the top.
+  // Two entries keep one group per cycle flowing, because one waits for the pin stage while the rename
+  // stage writes the next. room comes from the count alone so that the stall decision does not wait for
+  // the out_ready wire from the top.
   logic [WIDTH-1:0] entry [2];
   logic [1:0]       count;
   logic             read_pointer;

@@ -97,7 +97,7 @@ module urn_rename_stage (
     logic       entry_clk;
     logic [6:0] entry_q;
 
-    // at most one lane writes an entry, so the tags can be ORed
+    // merge the single writing lane
     assign written = write_target[0][i] | write_target[1][i] | write_target[2][i] | write_target[3][i];
     assign written_tag = ({7{write_target[0][i]}} & new_tag[0]) | ({7{write_target[1][i]}} & new_tag[1])
                        | ({7{write_target[2][i]}} & new_tag[2]) | ({7{write_target[3][i]}} & new_tag[3]);

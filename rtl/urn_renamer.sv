@@ -132,10 +132,11 @@ module urn_renamer #(
     .head_ckpt_fp_count  (head_ckpt_fp_count)
   );
 
-  assign in_ready = queue_ready && !busy;
+  // The queue is emptied at the end of a mispredict cycle, so in_ready can already be high in it.
+  assign in_ready = (queue_ready || mispredict) && !busy;
 
   // decide whether the head group renames
-  // Every term is a flop or one gate from one, so the decision stays short ahead of its wide fanout.
+  // Every term comes from flops through a gate or two, so the decision stays short ahead of its wide fanout.
   logic [4:1] int_available;
   logic [4:1] fp_available;
   logic       int_fits;
