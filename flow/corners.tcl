@@ -49,6 +49,27 @@ proc load_corners_stage {stage} {
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 }
 
+# Move each fenced cell that stands outside its fence to just inside it, so that legalization keeps it there
+proc pull_into_fences {} {
+  set block [ord::get_db_block]
+  set margin [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$region getRegionInsts] {
+      if {[$inst isFixed]} continue
+      lassign [$inst getLocation] x y
+      set inside_x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin)}]
+      set inside_y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $margin)}]
+      if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr moved
+      }
+    }
+  }
+  puts "flow: moved $moved cells back inside their fences"
+}
+
 # Print setup and hold at each corner, in ps
 proc report_corners {stage} {
   foreach corner {slow fast} {

@@ -148,9 +148,10 @@ foreach entry $clock_buffers {
     [expr {[net_distance $tap {*}[lrange [[$buffer findITerm A] getAvgXY] 1 2] $buffer] / $dbu}]]
 }
 
-# Legalize the tree
+# Legalize the tree, with each buffer in the fence of the copy it serves
 claim_copy_cells
-detailed_placement
+pull_into_fences
+legalize_in_fences
 estimate_parasitics -placement
 report_clock_skew
 
@@ -160,7 +161,8 @@ repair_timing -hold -hold_margin 15
 
 # Legalize the repairs
 claim_copy_cells
-detailed_placement
+pull_into_fences
+legalize_in_fences
 check_placement -verbose
 estimate_parasitics -placement
 

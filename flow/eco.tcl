@@ -27,6 +27,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
 claim_copy_cells
+pull_into_fences
 
 # Legalize only the new and resized cells
 set changed {}
@@ -39,7 +40,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+legalize_in_fences
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED

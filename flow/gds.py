@@ -79,6 +79,15 @@ if options.png:
     view.load_layout(options.gds_file)
     view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
     view.max_hier_levels = 20
+
+    # Show the routing layers M2 to M7 alone, since the cells' own layers hide the wiring at this scale
+    routing = {20, 30, 40, 50, 60, 70}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        properties.visible = properties.source_layer in routing
+        view.set_layer_properties(layer, properties)
+        layer.next()
     view.zoom_fit()
     view.save_image(options.png, 1600, 820)
     print("gds: wrote %s" % options.png, flush=True)

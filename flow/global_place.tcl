@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage scan
 
-# Place the cells, each copy inside its fence
-global_placement -density 0.60 -timing_driven -overflow 0.2
+# Place the cells, each in its fence. Timing-driven mode is left out: at this size its virtual rebuffering takes
+# over ten minutes at each reweighting, and repair at placement does that work once.
+global_placement -density 0.60 -overflow 0.15
 
 save_stage global_place

@@ -10,16 +10,14 @@ buffer_ports
 
 # Repair slew, capacitance and fanout
 repair_design
-claim_copy_cells
-detailed_placement
+legalize_in_fences -max_displacement {2000 400}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns 100
-claim_copy_cells
-detailed_placement
+legalize_in_fences -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

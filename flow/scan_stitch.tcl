@@ -1,8 +1,7 @@
 # Scan chain stitching
 
-source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 4
-load_stage place
+source [file join [file dirname [info script]] corners.tcl]
+load_corners_stage place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -260,9 +259,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 
+# Legalize, with the new buffers in the fences of the copies they serve
 claim_copy_cells
-
-# Legalize
-detailed_placement
+pull_into_fences
+legalize_in_fences
 check_placement -verbose
 save_stage scan_stitch

@@ -103,3 +103,76 @@ proc claim_copy_cells {} {
   puts "flow: moved $claimed added cells into fences"
   return $claimed
 }
+
+# Legalize with every cell kept in its fence. The legalizer's own fence mode anneals each group and takes hours at
+# this size, so the fences are taken down for the run. Cells stay near where global placement put them, inside their
+# fences, while blockages close the borders between fences, and every cell is checked against its fence afterwards.
+proc legalize_in_fences {args} {
+  claim_copy_cells
+  set block [ord::get_db_block]
+
+  # Take the fences down, keeping their boxes and cells, and block the borders between them
+  set fences {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      [$region getRegionInsts]]
+  }
+  foreach fence $fences {
+    set region [$block findRegion [lindex $fence 0]]
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  set boxes [dict create]
+  foreach fence $fences {
+    dict set boxes [lindex $fence 0] [lindex $fence 1]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set blockages {}
+  foreach name {main_fence checker_fence} {
+    lassign [dict get $boxes $name] x1 y1 x2 y2
+    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 [expr {$y1 + $row_height}]]
+  }
+  lassign [dict get $boxes main_fence] - y1 gap_x1 y2
+  lassign [dict get $boxes checker_fence] gap_x2
+  lappend blockages [odb::dbBlockage_create $block $gap_x1 $y1 $gap_x2 $y2]
+
+  detailed_placement {*}$args
+
+  # Put the fences back
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach fence $fences {
+    lassign $fence name box insts
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+      $region addInst $inst
+      $group addInst $inst
+    }
+  }
+
+  # Check every cell against its fence
+  set outside 0
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$region getRegionInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell yMin] < [$box yMin] || [$cell xMax] > [$box xMax] || [$cell yMax] > [$box yMax]} {
+        incr outside
+        if {$outside <= 10} {
+          puts "flow: [$inst getName] lies outside [$region getName]"
+        }
+      }
+    }
+  }
+  if {$outside > 0} {
+    error "flow: $outside cells lie outside their fence after legalization"
+  }
+  puts "flow: every cell lies inside its fence"
+}

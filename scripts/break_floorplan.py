@@ -41,10 +41,13 @@ def stray_cell(block):
     # Move one cell of the checker into the main copy's fence
     target = None
     for region in block.getRegions():
-        if region.getName() == "u_main" or any(group.getName() == "u_main" for group in region.getGroups()):
+        members = list(region.getRegionInsts())
+        for group in region.getGroups():
+            members += list(group.getInsts())
+        if members and sum(1 for inst in members if re.match(r"u_main[./]", inst.getName().replace("\\", ""))) * 2 > len(members):
             target = list(region.getBoundaries())[0]
     if target is None:
-        sys.exit("no u_main fence")
+        sys.exit("no region holds the cells of u_main")
     for inst in block.getInsts():
         name = inst.getName().replace("\\", "")
         if re.match(r"u_checker[./]", name) and not inst.getMaster().isBlock():
@@ -58,6 +61,7 @@ def flip_macro(block):
     for inst in block.getInsts():
         if inst.getMaster().getName() == "fakeram_32x46":
             location = inst.getLocation()
+            inst.setPlacementStatus("PLACED")
             inst.setOrient("MX")
             inst.setLocation(location[0], location[1])
             return "turned %s to MX" % inst.getName()

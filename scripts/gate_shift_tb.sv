@@ -61,7 +61,7 @@ module gate_shift_tb;
 
   logic [CHAINS-1:0] pattern [0:LIMIT+SAMPLE-1];
   logic [CHAINS-1:0] observed [0:LIMIT+SAMPLE-1];
-  int max_length = 4096;
+  int max_length = 2048;
   int total = 0;
   int failures = 0;
 

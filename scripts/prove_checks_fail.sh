@@ -34,14 +34,21 @@ expect_failure() {
 # Floorplan check on damaged databases
 for kind in pin fence orient; do
     copy=$work/$kind.odb
-    echo "damage $kind: $(openroad -no_splash -exit -python scripts/break_floorplan.py "$database" "$copy" "$kind" 2>&1 | grep -v '^\[\(INFO\|WARNING\)' | tail -1)"
+    rm -f "$copy"
+    openroad -no_splash -exit -python scripts/break_floorplan.py "$database" "$copy" "$kind" >"$work/$kind.damage.log" 2>&1
+    if [ $? -ne 0 ] || [ ! -f "$copy" ]; then
+        echo "MISSED $kind: no damaged copy, see $work/$kind.damage.log"
+        misses=$((misses + 1))
+        continue
+    fi
+    echo "damage $kind: $(grep -v '^\[\(INFO\|WARNING\)' "$work/$kind.damage.log" | tail -1)"
     case $kind in
         pin) item=pins/order ;;
         fence) item=fence/u_checker_cells ;;
         orient) item=macros/orientation ;;
     esac
     expect_failure "$kind" "$item" "$work/$kind.log" \
-        openroad -no_splash -exit -python scripts/check_floorplan.py "$copy" --config "$config" --pin-order "$pin_order" --scan none
+        openroad -no_splash -exit -python scripts/check_floorplan.py "$copy" --config "$config" --pin-order "$pin_order" --scan none --global-placement
 done
 
 # Floorplan check on a missing database
