@@ -13,9 +13,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD := openroad -no_init -exit
 export FLOW_HOME
+
+# Pin the thread count of every OpenROAD stage, so that a run repeats exactly
+export FLOW_THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan global-place place ci-flow pin-order cts route final gds views signoff FORCE
+.PHONY: all synth floorplan global-place place ci-flow pin-order scan-stitch cts route final gds views eco ci signoff FORCE
 all: place
 
 # Rebuild a stage only when the content of its inputs changes. Each stamp holds the inputs' hashes and is rewritten
@@ -96,7 +99,86 @@ ci-flow: $(BUILD)/global_place.odb
 pin-order:
 	python3 flow/pin_order.py
 
-# Later stages
-cts route final gds views signoff:
-	@echo "make $@: this stage of the flow is not written yet" >&2
-	@exit 1
+# Scan stitching, clock tree, routing and finishing, each from the previous stage's database
+BACK_COMMON := flow/setup.tcl flow/corners.tcl constraints/func.sdc
+
+$(BUILD)/scan_stitch.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl $(BACK_COMMON))
+
+$(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.hash
+	$(OPENROAD) -log $(LOGS)/scan_stitch.log flow/scan_stitch.tcl > /dev/null || (tail -20 $(LOGS)/scan_stitch.log; exit 1)
+
+scan-stitch: $(BUILD)/scan_stitch.odb
+
+$(BUILD)/cts.hash: $(BUILD)/scan_stitch.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(BACK_COMMON))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null || (tail -20 $(LOGS)/cts.log; exit 1)
+
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(BACK_COMMON))
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > /dev/null || (tail -20 $(LOGS)/route.log; exit 1)
+
+route: $(BUILD)/route.odb
+
+$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(BACK_COMMON))
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(LOGS)/finish.log; exit 1)
+
+final: $(BUILD)/final.odb
+
+# GDS and the layout picture
+PYTHON_EXE ?= /opt/eda/bin/python
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ --png $(BUILD)/reports/final.png
+
+gds: $(BUILD)/final.gds
+
+# Hand-off views: abstract, netlist and SDC, then Liberty and SPEF, one corner a session
+views: $(BUILD)/final.odb
+	VIEW=abstract $(OPENROAD) -log $(LOGS)/views_abstract.log flow/views.tcl > /dev/null
+	for corner in slow typical fast; do \
+	  VIEW=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	cp constraints/shift.sdc $(BUILD)/views/urtica_ren_shift.sdc
+
+# ECO round on the routed database
+eco: $(BUILD)/final.odb
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(LOGS)/eco.log; exit 1)
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/eco.def $(BUILD)/eco.gds
+
+# Continuous integration: the function checks run beside the flow through global placement
+SIGNOFF := signoff run signoff/urtica_ren.toml
+ci:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/ci.status
+	@echo "ci: function checks in the background"
+	($(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci > build/signoff/ci.log 2>&1; \
+	  echo $$? > build/signoff/ci.status) &
+	$(MAKE) ci-flow
+	$(SIGNOFF) --early $(BUILD)/global_place.odb -j 8 --out build/signoff/ci-early
+	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/global_place.odb --global-placement --scan swapped
+	python3 scripts/vt_mix.py $(BUILD)/1_synth.v
+	python3 scripts/cell_count.py $(BUILD)/1_synth.v
+	@echo "ci: waiting for the function checks"
+	@while [ ! -f build/signoff/ci.status ]; do sleep 10; done
+	@cat build/signoff/ci.log
+	@test "$$(cat build/signoff/ci.status)" = 0
+
+# Sign-off: the whole flow to GDS, the command, and the project's own checks
+signoff: $(BUILD)/final.gds
+	-$(SIGNOFF) -j 8 --out build/signoff/urtica_ren > build/signoff/urtica_ren.log 2>&1; tail -40 build/signoff/urtica_ren.log
+	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/final.odb --scan stitched
+	python3 scripts/vt_mix.py $(BUILD)/final.odb
+	python3 scripts/cell_count.py $(BUILD)/final.odb
+	scripts/gate_sim.sh reset $(BUILD)/final.odb
+	scripts/gate_sim.sh shift $(BUILD)/final.odb
+	scripts/prove_checks_fail.sh $(BUILD)/global_place.odb $(BUILD)/1_synth.v flow/config.mk flow/pin_order.txt $(BUILD)/final.odb
+	grep -q "SIGNOFF PASS" build/signoff/urtica_ren.log

@@ -502,37 +502,40 @@ Outline
 -------
 
 The outline is a 2:1 rectangle with the long edge south, set at base RTL freeze from 43% utilization (standard
-cells after scan insertion plus macros, over the core area). Until freeze the core is 192 x 96 um. The estimate
-below takes the ASAP7 LVT scan flop (``SDFHx1``, 1.35 x 0.27 um) for every flop and 0.08 um² for an average
-other cell.
+cells after scan insertion plus macros, over the core area). The frozen netlist has 103,288 cells and 13,591 um²
+with the 24 macros (1,770 um²). The scan swap replaces 9,525 ``DFFHQNx1`` (0.2916 um²) by ``SDFHx1``
+(0.3645 um²), which adds 694 um², so standard cells and macros take 14,285 um².
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
 
    * - Item
-     - Area (um²)
+     - Value
      - Basis
-   * - 24 macros
-     - 1,770
-     - 20 x 68.1 (6.08 x 11.2 um) plus 4 x 102.1 (6.08 x 16.8 um)
-   * - Flops
-     - 3,260
-     - 8,950 x 0.3645
-   * - Other cells
-     - 3,120
-     - 39,050 x 0.08
-   * - Total
-     - 8,150
+   * - Area needed at 43%
+     - 33,221 um²
+     - 14,285 / 0.43
+   * - 2:1 core at that area
+     - 257.8 x 128.9 um
      -
-   * - Core at 43%
-     - 18,970
-     - 192 x 96 um = 18,432 um² gives 44.2%
+   * - Frozen core
+     - 259.2 x 129.6 um
+     - rounded up to the 2.16 um grid of rows and M4 pin tracks
+   * - Die
+     - 263.52 x 133.92 um
+     - core with a margin of 2.16 um (8 rows) on each side
+   * - Utilization at freeze
+     - 42.5%
+     - 14,285 / 33,592
+   * - Final revision
+     - about 45.5%
+     - about 8% more cells in the copies' allocation loop (about 1,000 um²)
 
-At this estimate the provisional core is about 1% too full, and the final revision (about 360 um² more) would
-reach 46.2% against the 46% allowed. An outline of about 195 x 97.5 um gives 42.9% and 44.8%. The average cell
-area is the weakest input, and 0.005 um² on it moves the die by about 1%, so the outline is set from the
-synthesized and scan-inserted area at freeze.
+The plan's first estimate was 48,000 cells and a 192 x 96 um core. The synthesized design has about twice the
+cells at the same flop count, because ASAP7 has no wide multiplexer cell and the twelve map reads and the four
+retirement-map reads each become trees of small cells. The runs that set the outline are described in the run
+records (first synthesis, and outline and first placement).
 
 Regions
 -------
@@ -542,25 +545,27 @@ Regions
    :widths: 20 30 50
 
    * - Region
-     - Place (um)
+     - Place (um, core coordinates)
      - Contents
    * - south strip
-     - x 0 to 192, y 0 to 10
-     - I/O flops under their pins, the checker's delay line, both pin stages, the register port near its pins
+     - x 0 to 259.2, y 0 to 10
+     - I/O flops under their pins, the checker's delay line, both pin stages, compare, recovery sequencer and
+       rebuild select, the register port near its pins
    * - ``u_main`` fence
-     - x 0 to 92, y 10 to 96
-     - main copy
+     - x 0 to 125.6, y 10 to 129.6
+     - main copy with its 12 macros
    * - centre channel
-     - x 92 to 100, y 10 to 96
-     - compare reduction, recovery sequencer, rebuild select, clock entry
+     - x 125.6 to 133.6, y 10 to 129.6
+     - clock entry and routing only
    * - ``u_checker`` fence
-     - x 100 to 192, y 10 to 96
+     - x 133.6 to 259.2, y 10 to 129.6
      - checker copy, mirrored about the channel
 
-Each fence is 92 x 86 um (7,912 um²) and the fences are 8 um apart, above the 5 um that the safety concept asks.
-A copy holds about 2,740 um² of cells and 885 um² of macros, so a fence is about 46% utilized (about 48% in the
-final revision). The strip and channel (2,608 um²) hold about 900 um² of top logic, about 34%. A project script
-checks the gap and the placement of every copy cell on the placed and routed layout.
+Each fence is 125.6 x 119.6 um (15,022 um²) and the fences are 8 um apart, above the 5 um that the safety concept
+asks. The top-level logic is fenced in the south strip, because global placement did not converge with free cells
+around the two exclusive fences, so the centre channel holds no cells. On the placed database of the outline run
+the die is 43.6% utilized and each fence 45.2% (cells added by repair included). A project script checks the gap
+and every copy cell's fence on the placed and routed layout.
 
 Macros
 ------
@@ -568,8 +573,8 @@ Macros
 ``fakeram_32x46`` is 6.08 x 11.2 um and ``fakeregfile_32x46`` 6.08 x 16.8 um, both with their pins on the left
 edge on M4. In each copy the ten checkpoint macros stand in two rows of five along the north edge of the fence.
 Each macro has a channel of about 7 um on its pin side, so a row is about 5 x (6.08 + 7) = 65.4 um wide, and the
-two rows with the space between them are about 31 um deep. Ten macros in one row would need about 142 um against a
-92 um fence. The macros are placed R0 and MY so that the pins face the channels, which hold the macros' hold
+two rows with the space between them are about 31 um deep. Ten macros in one row would need about 142 um, more than the
+fence's width. The macros are placed R0 and MY so that the pins face the channels, which hold the macros' hold
 buffers and at least 6 um of routing. The two free-list macros sit on the fence's outer edge, mirrored so their
 pins face the logic.
 
@@ -580,7 +585,7 @@ the side toward the channel.
 Pins
 ----
 
-All 444 pins are on the south edge, an average pitch of about 0.43 um over 192 um. Each bus keeps its own bit
+All 444 pins are on the south edge, an average pitch of about 0.58 um over 259.2 um. Each bus keeps its own bit
 order, lane-major, to match the dispatch spine that the block abuts. From west to east they are the dispatch bus and
 ``dispatch_ready`` under ``u_main``, ``decode_ready`` and the decode bus, clocks and resets at the centre, then
 retire, resolve, ``flush_req`` and ``fault_uncorrectable``, the register port and scan. With dispatch under the

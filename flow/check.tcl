@@ -60,7 +60,8 @@ if {[llength $macros] != 24} {
   lappend failures "found [llength $macros] macros, expected 24"
 }
 
-# Check that every supply pin is on its net
+# Check that every supply pin is on its net. The grid itself is checked where it is built, since cells reach the
+# rails only once they are legalized.
 set open_supplies 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -77,11 +78,6 @@ foreach inst [$block getInsts] {
 }
 if {$open_supplies > 0} {
   lappend failures "$open_supplies supply pins are unconnected"
-}
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    lappend failures "power grid $net: $message"
-  }
 }
 
 if {[llength $failures] > 0} {

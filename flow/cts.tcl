@@ -151,7 +151,7 @@ foreach entry $clock_buffers {
 # Legalize the tree, with each buffer in the fence of the copy it serves
 claim_copy_cells
 pull_into_fences
-legalize_in_fences
+legalize_in_fences -max_displacement {2000 400}
 estimate_parasitics -placement
 report_clock_skew
 
@@ -162,7 +162,7 @@ repair_timing -hold -hold_margin 15
 # Legalize the repairs
 claim_copy_cells
 pull_into_fences
-legalize_in_fences
+legalize_in_fences -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement
 

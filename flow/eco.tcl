@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-legalize_in_fences
+legalize_in_fences -max_displacement {2000 400}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED

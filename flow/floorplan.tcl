@@ -14,10 +14,10 @@ read_verilog $netlist
 link_design urtica_ren
 read_sdc [file join $project_dir constraints func.sdc]
 
-# Set a 2:1 core with a margin of 8 rows, so that rows and M4 pin tracks share the 2.16 um grid. The core is
-# 192 x 96 um until the outline is frozen; a trial can override it from the environment.
+# Set the frozen 2:1 core of 259.2 x 129.6 um (43% from the frozen netlist, rounded to the 2.16 um grid that rows
+# and M4 pin tracks share) with a margin of 8 rows. A trial can override the width from the environment.
 set margin 2.16
-set core_width [expr {[info exists ::env(CORE_WIDTH)] ? double($::env(CORE_WIDTH)) : 192.0}]
+set core_width [expr {[info exists ::env(CORE_WIDTH)] ? double($::env(CORE_WIDTH)) : 259.2}]
 set core_height [expr {$core_width / 2}]
 set centre [expr {$core_width / 2}]
 initialize_floorplan -site asap7sc7p5t \
@@ -114,15 +114,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Fence each copy with its own cells, 8 um apart about the centre and above a 10 um south strip (at 192 x 96 um:
-# x 0 to 92 and 100 to 192, y 10 to 96 in core coordinates). The top-level cells get the south strip as a fence of
+# Fence each copy with its own cells, 8 um apart about the centre and above a 10 um south strip (x 0 to 125.6 and
+# 133.6 to 259.2, y 10 to 129.6 in core coordinates). The top-level cells get the south strip as a fence of
 # their own, because the placer does not converge with free cells around exclusive fences.
 proc fence {name x1 y1 x2 y2} {
   global core_x core_y dbu
+
+  # Snap the box to whole sites and rows, so that no row of cells straddles a fence edge
+  set site_width 0.054
+  set row_height 0.27
+  set box {}
+  foreach x [list $x1 $x2] y [list $y1 $y2] {
+    lappend box [expr {round(($core_x + round($x / $site_width) * $site_width) * $dbu)}]
+    lappend box [expr {round(($core_y + round($y / $row_height) * $row_height) * $dbu)}]
+  }
+  lassign $box x1 y1 x2 y2
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round(($core_x + $x1) * $dbu)}] [expr {round(($core_y + $y1) * $dbu)}] \
-    [expr {round(($core_x + $x2) * $dbu)}] [expr {round(($core_y + $y2) * $dbu)}]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
 
   # The placer reads a fence through a group of its cells
   odb::dbGroup_create $region $name

@@ -52,10 +52,8 @@ report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -unique
   -fields {fanout cap slew} -digits 1 > $prefix.setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
 
-# Save the placement picture
+# Save the placement picture without the supply nets, drawn off screen because the flow runs without a display
+set ::env(QT_QPA_PLATFORM) offscreen
 set image [file join $report_dir place.png]
-if {[catch {save_image -resolution 0.25 $image} message]} {
-  puts "report: no placement picture ($message)"
-} else {
-  puts "report: wrote $image"
-}
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+puts "report: wrote $image"

@@ -262,6 +262,6 @@ repair_design
 # Legalize, with the new buffers in the fences of the copies they serve
 claim_copy_cells
 pull_into_fences
-legalize_in_fences
+legalize_in_fences -max_displacement {2000 400}
 check_placement -verbose
 save_stage scan_stitch

@@ -44,7 +44,8 @@ proc save_stage {stage} {
 
 # Move each cell that repair or the clock tree added into a fence: a copy's fence when every fenced neighbour is in
 # it, else the south strip with the top-level logic. A port counts as the strip. Chains of new cells are resolved
-# over repeated passes, and a cell with no placed neighbour at all joins the strip.
+# over repeated passes, and a cell with no placed neighbour at all joins the strip. A cell between fences joins the
+# one that it already lies in, else the strip.
 proc claim_copy_cells {} {
   set block [ord::get_db_block]
   set strip NULL
@@ -54,10 +55,25 @@ proc claim_copy_cells {} {
       set strip $region
     }
   }
+  # Give a cell that repair named into a copy to that copy's fence, so the copies keep their separation
+  set copy_fences [dict create]
+  foreach region [$block getRegions] {
+    switch [$region getName] {
+      main_fence { dict set copy_fences u_main $region }
+      checker_fence { dict set copy_fences u_checker $region }
+    }
+  }
   foreach inst [$block getInsts] {
     if {[$inst getRegion] ne "NULL"} continue
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set owner [lindex [split [$inst getName] /] 0]
+    if {[dict exists $copy_fences $owner]} {
+      set region [dict get $copy_fences $owner]
+      $region addInst $inst
+      [lindex [$region getGroups] 0] addInst $inst
+      continue
+    }
     lappend candidates $inst
   }
 
@@ -92,7 +108,18 @@ proc claim_copy_cells {} {
         lappend remaining $inst
         continue
       }
-      set region [expr {[dict size $regions] == 1 ? [lindex [dict values $regions] 0] : $strip}]
+      set region $strip
+      if {[dict size $regions] == 1} {
+        set region [lindex [dict values $regions] 0]
+      } else {
+        lassign [$inst getLocation] x y
+        dict for {name candidate} $regions {
+          set box [lindex [$candidate getBoundaries] 0]
+          if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            set region $candidate
+          }
+        }
+      }
       $region addInst $inst
       [lindex [$region getGroups] 0] addInst $inst
       incr claimed
@@ -105,13 +132,27 @@ proc claim_copy_cells {} {
 }
 
 # Legalize with every cell kept in its fence. The legalizer's own fence mode anneals each group and takes hours at
-# this size, so the fences are taken down for the run. Cells stay near where global placement put them, inside their
-# fences, while blockages close the borders between fences, and every cell is checked against its fence afterwards.
+# this size, so the fences are taken down and each fence's cells are legalized in turn with the rest of the core
+# blocked. Every cell is checked against its fence afterwards.
 proc legalize_in_fences {args} {
   claim_copy_cells
   set block [ord::get_db_block]
 
-  # Take the fences down, keeping their boxes and cells, and block the borders between them
+  # Move each cell that lies outside its fence to the nearest place inside it
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$region getRegionInsts] {
+      if {[$inst isFixed]} continue
+      set cell [$inst getBBox]
+      set x [expr {min(max([$cell xMin], [$box xMin]), [$box xMax] - [$cell getDX])}]
+      set y [expr {min(max([$cell yMin], [$box yMin]), [$box yMax] - [$cell getDY])}]
+      if {$x != [$cell xMin] || $y != [$cell yMin]} {
+        $inst setLocation $x $y
+      }
+    }
+  }
+
+  # Take the fences down, keeping their boxes and cells
   set fences {}
   foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
@@ -125,26 +166,45 @@ proc legalize_in_fences {args} {
     }
     odb::dbRegion_destroy $region
   }
-  set boxes [dict create]
-  foreach fence $fences {
-    dict set boxes [lindex $fence 0] [lindex $fence 1]
-  }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set blockages {}
-  foreach name {main_fence checker_fence} {
-    lassign [dict get $boxes $name] x1 y1 x2 y2
-    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 [expr {$y1 + $row_height}]]
-  }
-  lassign [dict get $boxes main_fence] - y1 gap_x1 y2
-  lassign [dict get $boxes checker_fence] gap_x2
-  lappend blockages [odb::dbBlockage_create $block $gap_x1 $y1 $gap_x2 $y2]
 
-  detailed_placement {*}$args
+  # Legalize one fence at a time, with the other fences' cells held and the rest of the core blocked
+  set core [$block getCoreArea]
+  foreach fence $fences {
+    lassign $fence name box insts
+    lassign $box x1 y1 x2 y2
+    set held {}
+    foreach other $fences {
+      if {[lindex $other 0] eq $name} continue
+      foreach inst [lindex $other 2] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus FIRM
+          lappend held $inst
+        }
+      }
+    }
+    set blockages {}
+    foreach {bx1 by1 bx2 by2} [list \
+      [$core xMin] [$core yMin] $x1 [$core yMax] \
+      $x2 [$core yMin] [$core xMax] [$core yMax] \
+      $x1 [$core yMin] $x2 $y1 \
+      $x1 $y2 $x2 [$core yMax]] {
+      if {$bx2 > $bx1 && $by2 > $by1} {
+        lappend blockages [odb::dbBlockage_create $block $bx1 $by1 $bx2 $by2]
+      }
+    }
+
+    puts "flow: legalizing $name"
+    detailed_placement {*}$args
+
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
 
   # Put the fences back
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
   foreach fence $fences {
     lassign $fence name box insts
     set region [odb::dbRegion_create $block $name]
@@ -166,7 +226,8 @@ proc legalize_in_fences {args} {
       if {[$cell xMin] < [$box xMin] || [$cell yMin] < [$box yMin] || [$cell xMax] > [$box xMax] || [$cell yMax] > [$box yMax]} {
         incr outside
         if {$outside <= 10} {
-          puts "flow: [$inst getName] lies outside [$region getName]"
+          puts [format "flow: %s at (%.3f, %.3f) lies outside %s" [$inst getName] [expr {[$cell xMin] / 1000.0}] \
+            [expr {[$cell yMin] / 1000.0}] [$region getName]]
         }
       }
     }

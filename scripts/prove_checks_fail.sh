@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Project checks on damaged inputs
-#
-# Each project check must fail on a copy with one deliberate fault. The copies go to
-# build/checks/faults and are never used for anything else.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,6 +8,8 @@ netlist=${2:-build/flow/synth/urtica_ren.v}
 config=${3:-flow/config.mk}
 pin_order=${4:-flow/pin_order.txt}
 stitched=${5:-}
+
+# Keep the damaged copies apart, and let no pending row hide a planted fault
 work=build/checks/faults
 export PENDING_FILE=/dev/null
 mkdir -p "$work"

@@ -1,0 +1,12 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at SS with 5% derates and 40 ps of setup uncertainty, hold at FF.
+Placement figures use ideal clocks. A record of each run that decided something is in this folder.
+
+===== ======== ================= ========= ======== ======= ========== ===== ============= ===============================
+run   RTL      stage reached     WNS (ps)  TNS (ps) hold    overflow   DRC   area (um2)    record
+===== ======== ================= ========= ======== ======= ========== ===== ============= ===============================
+r01   7dd37b4  legalization      n/a       n/a      n/a     n/a        n/a   12,894 synth  ``01_first_synthesis.rst``
+r02   ba1d076  placement         +20.7     0.0      n/a     n/a        n/a   14,771 placed ``02_outline_and_placement.rst``
+===== ======== ================= ========= ======== ======= ========== ===== ============= ===============================
