@@ -135,7 +135,7 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 final: $(BUILD)/final.odb
 
 # GDS and the layout picture
-PYTHON_EXE ?= /opt/eda/bin/python
+PYTHON_EXE ?= /opt/eda/bin/python3
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ --png $(BUILD)/reports/final.png
 
@@ -154,7 +154,8 @@ eco: $(BUILD)/final.odb
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(LOGS)/eco.log; exit 1)
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/eco.def $(BUILD)/eco.gds
 
-# Continuous integration: the function checks run beside the flow through global placement
+# Continuous integration: the function checks run beside the flow through placement. The floorplan check reads the
+# legalized placement, because global placement still leaves cells on the macros' keep-outs.
 SIGNOFF := signoff run signoff/urtica_ren.toml
 ci:
 	@mkdir -p build/signoff
@@ -163,8 +164,9 @@ ci:
 	($(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci > build/signoff/ci.log 2>&1; \
 	  echo $$? > build/signoff/ci.status) &
 	$(MAKE) ci-flow
-	$(SIGNOFF) --early $(BUILD)/global_place.odb -j 8 --out build/signoff/ci-early
-	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/global_place.odb --global-placement --scan swapped
+	$(MAKE) place
+	$(SIGNOFF) --early $(BUILD)/place.odb -j 8 --out build/signoff/ci-early
+	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/place.odb --scan swapped
 	python3 scripts/vt_mix.py $(BUILD)/1_synth.v
 	python3 scripts/cell_count.py $(BUILD)/1_synth.v
 	@echo "ci: waiting for the function checks"

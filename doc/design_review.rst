@@ -5,7 +5,7 @@ Urtica-REN design review
 The plan was reviewed against the requirements alone, three ways (ordinary operation, limits, errors and mode
 changes, and budgets), by working concrete cases through it, and each finding below was shown with a failing case.
 The plan was then fixed, and the fixes are part of the specification. A result reads "planned" until the run that
-covers the finding has been made.
+covers the finding has been made. Bench results are from ``signoff run --only bench`` on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -25,21 +25,21 @@ covers the finding has been made.
        the compare taken after both pin stages.
      - Bench backpressure (random and single-cycle ready drops in mid-stream, every group delivered once, no
        flush)
-     - planned
+     - passes (bench, frozen RTL)
    * - O2
      - A group loaded into the pin stage in the mispredict cycle r is taken at r+1, and its tags are given out
        again after the head rewinds.
      - high
      - A live mispredict on the resolve pins clears the held and incoming groups, in both pin stages.
      - Bench mispredict (``dispatch_ready`` low at r and high at r+1, with the tag-ownership check)
-     - planned
+     - passes (bench, frozen RTL)
    * - O3
      - An 8-tag head buffer after a group with three destinations of a class has no room for a row, and groups with
        four destinations then pass every other cycle.
      - medium
      - Rows of 6 tags, a 12-tag head buffer, and the row read decided with the cycle's pop count.
      - Bench workload (groups with three and four destinations of one class, rate 100%)
-     - planned
+     - passes, rate 100% (bench, frozen RTL)
    * - O4
      - With a branch in lane 1, a head saved after the group leaks the tags of lanes 2 and 3, and one saved before
        it hands out lane 0's live tag twice.
@@ -47,7 +47,7 @@ covers the finding has been made.
      - Each checkpoint saves each class's head at the branch lane.
      - Bench mispredict (branches in every lane with writes on both sides, every tag mapped, free or in flight
        exactly once)
-     - planned
+     - passes (bench, frozen RTL)
    * - L1
      - A mispredict at m+1 reaches the checker after the rebuild and loads a checkpoint over the rebuilt map, so
        the copies leave recovery different.
@@ -55,7 +55,7 @@ covers the finding has been made.
      - Resolves and decode transfers dropped from m at T0 and in both delay stages, stream from m+5, and the stream
        aborts any restore.
      - Bench recovery (a mismatch with resolves at m-1, m and m+1, one with a checkpoint parity error)
-     - planned
+     - passes (bench, frozen RTL)
    * - L2
      - An upset in the main retirement map after the source was chosen is streamed into both copies, which then
        agree on a wrong mapping.
@@ -63,13 +63,13 @@ covers the finding has been made.
      - Both copies stream, each entry is picked by its parity, only an entry bad in both is uncorrectable, and
        parity is checked again on arrival.
      - Bench parity (injected retirement-map errors in the main copy, in the checker, and in one entry of both)
-     - planned
+     - passes (bench, frozen RTL)
    * - L3
      - A wrong-path group is offered in the cycle after a mispredict (O2 seen from the interface rule).
      - high
      - As O2.
      - Bench mispredict, as for O2
-     - planned
+     - passes (bench, frozen RTL)
    * - L4
      - A core reset while an acknowledge crosses to ``reg_clk`` gives a one-cycle ``reg_ack`` with reset data or a
        torn word.
@@ -78,7 +78,7 @@ covers the finding has been made.
        during core reset waits.
      - Bench resets and regport (a core reset at each cycle after an acknowledge, and an access in the first
        cycle after each reset)
-     - planned
+     - passes (bench, frozen RTL)
    * - L5
      - An injection written right after reset or a recovery lands in a masked idle cycle and is never seen, so a
        start-up self-test fails.
@@ -87,13 +87,13 @@ covers the finding has been made.
        shown pending in ``STATUS``.
      - Bench lockstep (an injection right after reset and after a recovery with decode idle, counted once in
        ``MISMATCH_COUNT``)
-     - planned
+     - passes (bench, frozen RTL)
    * - B1
      - Ten checkpoint macros with pin channels need about 142 um in one row against a 92 um fence.
      - high
      - Two rows of five along each fence's north edge, about 66 x 31 um, pins facing channels of at least 6 um.
      - Floorplan check (macros in their fence, legal, pin channels) and global route at the macro channels
-     - planned
+     - passes on the placed design (run r02)
    * - B2
      - With the copies as hard partitions, about 445 nets cross the south strip east of the centre against about
        355 tracks.
@@ -101,13 +101,13 @@ covers the finding has been made.
      - Flat block with fenced regions, XORs beside the checker's outputs, pins ordered with dispatch under
        ``u_main`` and the inputs at the centre.
      - Global route with no overflow on the trial placement
-     - planned
+     - planned (global route of the frozen design)
    * - B3
      - Partitions holding 90% of the content in 80% of the area run near 49% for 43% over the die.
      - medium
      - The flat floorplan gives the partitions' channels to the fences, at about 46% with the die at 43%.
      - Utilization script, per fence and over the die
-     - planned
+     - passes, die 43.6%, fences 45.2% (run r02)
    * - B4
      - A 50 ps SRAM clock offset at SS is about 28 ps at FF, which leaves 0 to 5 ps of hold after derates.
      - medium

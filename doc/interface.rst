@@ -336,7 +336,8 @@ This is the behaviour that the testbench's reference model implements.
   order. After reset these are tags 32 to 127, and register i of each class is mapped to tag i.
 * A group with a branch takes a checkpoint, shown with ``dispatch_ckpt_valid`` and ``dispatch_ckpt_id``. IDs are
   allocated in order from 0 up to ``NUM_CHECKPOINTS`` - 1 (31 at the planned 32), then wrap. A checkpoint is
-  reclaimed only when it and every older one are released.
+  reclaimed only when it and every older one are released. After a reset or a recovery the next branch group
+  takes ID 0.
 * The checkpoint holds the mapping after the branch's own lane, and each list's head after that lane's
   allocation. A mispredict on checkpoint c restores both, releases c and every checkpoint allocated after it, and
   the next branch group takes ID c.

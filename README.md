@@ -50,7 +50,7 @@ module (`$PYTHON_EXE`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the flow through global placement, `signoff --early` and the floorplan, Vt and cell-count checks |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, the flow through placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply at global placement), `signoff --early` and the floorplan, Vt and cell-count checks on the placed design |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
 | `make final gds` | scan stitching, clock tree, routing, fill and the GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
