@@ -166,7 +166,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/place.odb -j 8 --out build/signoff/ci-early
-	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/place.odb --scan swapped
+	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/place.odb --scan swapped --start $(BUILD)/scan.odb
 	python3 scripts/vt_mix.py $(BUILD)/1_synth.v
 	python3 scripts/cell_count.py $(BUILD)/1_synth.v
 	@echo "ci: waiting for the function checks"
@@ -177,7 +177,7 @@ ci:
 # Sign-off: the whole flow to GDS, the command, and the project's own checks
 signoff: $(BUILD)/final.gds
 	-$(SIGNOFF) -j 8 --out build/signoff/urtica_ren > build/signoff/urtica_ren.log 2>&1; tail -40 build/signoff/urtica_ren.log
-	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/final.odb --scan stitched
+	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/final.odb --scan stitched --start $(BUILD)/scan.odb
 	python3 scripts/vt_mix.py $(BUILD)/final.odb
 	python3 scripts/cell_count.py $(BUILD)/final.odb
 	scripts/gate_sim.sh reset $(BUILD)/final.odb

@@ -97,6 +97,10 @@ def area(box):
     return max(0, box[2] - box[0]) * max(0, box[3] - box[1])
 
 
+def master_box(master):
+    return (0, 0, master.getWidth(), master.getHeight())
+
+
 def inside(inner, outer):
     return inner[0] >= outer[0] and inner[1] >= outer[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
@@ -249,32 +253,61 @@ def check_fences(block, fences, instances, rough):
            "%d top-level cells inside a fence%s" % (len(intruders), (": " + ", ".join(intruders[:5])) if intruders else ""))
 
 
-def check_utilization(block, fences, instances, revision):
-    target = UTILIZATION_PCT[revision]
-    heading("utilization: standard cells and macros over the core and over each fence (%s revision)" % revision)
+def utilization(block, fences, instances, by_region):
+    # Cell and macro area over the core, and over each fence by cell centre or, before placement, by fence membership
     core = box_of(block.getCoreArea())
     total = 0
     per_fence = {copy: 0 for copy in COPIES}
     for inst, box, master in instances:
         if PHYSICAL_ONLY.match(master.getName()):
             continue
-        cell_area = area(box)
+        cell_area = area(master_box(master)) if by_region else area(box)
         total += cell_area
-        point = centre(box)
         for copy in COPIES:
-            if copy in fences and any(point_in(point, fence) for fence in fences[copy][1]):
+            if copy not in fences:
+                continue
+            if by_region:
+                region = inst.getRegion()
+                inside = region is not None and region.getName() == fences[copy][0].getName()
+            else:
+                inside = any(point_in(centre(box), fence) for fence in fences[copy][1])
+            if inside:
                 per_fence[copy] += cell_area
-    percent = 100.0 * total / area(core)
-    limit = target["die"] + UTILIZATION_MARGIN_PCT
-    report("utilization/die", percent <= limit, "%.1f%% over the core (at most %.1f%%)" % (percent, limit))
+    percents = {"die": 100.0 * total / area(core)}
     for copy in COPIES:
-        if copy not in fences or not fences[copy][1]:
-            report("utilization/%s" % copy, False, "no fence to measure")
+        if copy in fences and fences[copy][1]:
+            percents[copy] = 100.0 * per_fence[copy] / sum(area(box) for box in fences[copy][1])
+    return percents
+
+
+def check_utilization(block, fences, instances, revision, start):
+    target = UTILIZATION_PCT[revision]
+    heading("utilization: standard cells and macros over the core and over each fence (%s revision)" % revision)
+
+    # Judge the starting utilization, which the targets name, on the floorplan database when one is given
+    if start is not None:
+        start_block = load(start).getChip().getBlock()
+        start_instances = [(inst, box_of(inst.getBBox()), inst.getMaster()) for inst in start_block.getInsts()]
+        judged = utilization(start_block, find_fences(start_block), start_instances, True)
+        source = "at the start (%s)" % start
+    else:
+        judged = utilization(block, fences, instances, False)
+        source = "in this database"
+    limits = {"die": target["die"] + UTILIZATION_MARGIN_PCT}
+    for copy in COPIES:
+        limits[copy] = target["fence"] + UTILIZATION_MARGIN_PCT
+    for name in ["die"] + list(COPIES):
+        if name not in judged:
+            report("utilization/%s" % name, False, "no fence to measure")
             continue
-        fence_area = sum(area(box) for box in fences[copy][1])
-        percent = 100.0 * per_fence[copy] / fence_area
-        limit = target["fence"] + UTILIZATION_MARGIN_PCT
-        report("utilization/%s" % copy, percent <= limit, "%.1f%% of the fence (at most %.1f%%)" % (percent, limit))
+        over = "the core" if name == "die" else "the fence"
+        report("utilization/%s" % name, judged[name] <= limits[name],
+               "%.1f%% over %s %s (at most %.1f%%)" % (judged[name], over, source, limits[name]))
+
+    # Show what repair and the clock tree added since the start, as a figure only
+    if start is not None:
+        now = utilization(block, fences, instances, False)
+        print("  figure utilization in this database: %s" % ", ".join("%s %.1f%%" % (name, value) for name, value in now.items()), flush=True)
 
 
 def pin_side(inst):
@@ -713,6 +746,7 @@ def main():
     parser.add_argument("--revision", choices=sorted(UTILIZATION_PCT), default="base")
     parser.add_argument("--global-placement", action="store_true",
                         help="the database is not legalized yet: judge fences and keep-outs by cell centres")
+    parser.add_argument("--start", help="floorplan database after the scan swap, where the starting utilization is judged")
     parser.add_argument("--scan", choices=("none", "swapped", "stitched"), default="stitched",
                         help="scan state that this database must have reached")
     options = parser.parse_args()
@@ -738,7 +772,7 @@ def main():
 
         check_outline(block, options.config)
         check_fences(block, fences, instances, options.global_placement)
-        check_utilization(block, fences, instances, options.revision)
+        check_utilization(block, fences, instances, options.revision, options.start)
         check_macros(block, fences, macros)
         check_keepouts(block, macros, instances, options.global_placement)
         check_pins(block, fences, options.pin_order)
