@@ -1,0 +1,46 @@
+Clock tree and global route on the frozen outline
+=================================================
+
+Run ``r03`` continues ``r02`` (frozen RTL ba1d076, core 259.2 x 129.6 um) through scan stitching, the clock tree and
+global routing, with 8 threads.
+
+Scan stitching
+--------------
+
+``flow/scan_stitch.tcl`` built the plan's eight chains: three per copy (1,292 or 1,293 flops each), one for the top
+level on ``core_clk`` and one of 43 flops on ``reg_clk``, with a buffer tree on ``scan_en`` for its 9,525 loads.
+The shift simulation of this netlist (``scripts/gate_sim.sh shift``, Icarus with the kit's cell models) passed on
+all eight chains, and the four-state reset run (``scripts/gate_sim.sh reset``) found no unknown control output
+after reset.
+
+Clock tree
+----------
+
+The 24 SRAM clock pins were set aside before the tree was built and then hung on tree nets ahead of the registers.
+The stage's own report::
+
+    cts: slow setup WNS -1.4 TNS -1.5, hold WNS 24.9 TNS 0.0 ps
+    cts: fast setup WNS 349.0 TNS 0.0, hold WNS 14.7 TNS 0.0 ps
+
+The SRAM clock pins arrive 51 to 116 ps before the registers' mean at SS and 40 to 81 ps at FF. Eight of the 24
+are under the 60 ps that the plan sets at FF (finding B4), so their hold rests on the delay cells that hold repair
+added. Hold repair inserted 4,297 buffers (+2.9% area), most of them on scan-data pins between neighbouring flops.
+
+Global route
+------------
+
+With signals on M2 to M7, clocks on M4 to M7 and a 0.25 layer adjustment, the first pass overflowed and eleven
+extra iterations removed it::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          4944515       1747752           35.35%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1237765 um
+
+Timing on global-route parasitics::
+
+    global_route: slow setup WNS -43.6 TNS -613.2, hold WNS -1.1 TNS -1.1 ps
+    global_route: fast setup WNS 317.1 TNS 0.0, hold WNS -30.0 TNS -1180.5 ps
+
+The antenna check found no violation. Setup lost about 42 ps from the tree to global route, and fast-corner hold
+about 45 ps. Both are left to the ECO stage on the routed database, since the global route has no overflow and
+the setup miss is under 4% of the period. Detailed routing was started on this database.
