@@ -15,20 +15,23 @@ is in `doc/design_review.rst`, and `runs/` holds the run table and the records o
 
 ## Status
 
-This is the base revision. It is **not signed off**. The RTL is frozen at commit ba1d076, and the outline is set
-from that netlist. The design is placed on the frozen outline and meets setup at SS after placement. Clock tree,
-routing, GDS and the whole `signoff` run are in progress and are not yet recorded as passing. The move-elimination
-revision has not been started. Open items stand in `signoff/pending`.
+This is the base revision. It is **not signed off**. The RTL is frozen at commit ba1d076, and the outline
+(core 259.2 x 129.6 um, die 263.52 x 133.92 um) is set from that netlist at 43%. The frozen design has been
+placed, scan-stitched, given its clock trees and routed globally without overflow (run r03). Detailed routing,
+the ECO round, the GDS, power and IR drop, and the whole `signoff` run have not been completed, so none of their
+checks is recorded as passing. The move-elimination revision has not been started. Open items stand in
+`signoff/pending` and below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.25 ns | WNS +20.7 ps after placement, ideal clocks | r02 |
+| core clock at SS (0.63 V, 100 C) | 1.25 ns | WNS +20.7 ps after placement (ideal clocks), -1.4 ps after the clock tree, -43.6 ps at global route | r02, r03 |
+| hold at FF | no violation | +14.7 ps after the clock tree, -30.0 ps at global route | r03 |
 | clock uncertainty | 40 ps setup, 8 ps hold | in both SDC files | |
 | port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff --early`: sdc 21 of 21 | r02 |
-| modes | func and shift, full scan, clock gating | 9,525 scan flops, 8 chains, 367 clock gates | r02 |
-| outline | 2:1 at 43% | core 259.2 x 129.6 um, 42.5% at freeze, 43.6% placed | r02 |
+| modes | func and shift, full scan, clock gating | 9,525 scan flops in 8 chains (shift simulation passes), 367 clock gates | r03 |
+| outline | 2:1 at 43% | core 259.2 x 129.6 um, 43.1% at the start (taps included), 43.6% placed | r02 |
 | separation | copies at least 5 um apart | fences 7.99 um apart | r02 |
 | pins | all on the south edge, in dispatch-spine order | 444 of 444 in order | r02 |
 | layers | M1 to M7 signals, M8 and M9 power | no signal setting above M7 | r02 |
@@ -64,3 +67,17 @@ keep-outs, pin side and order, macro orientation, scan, routing layers), `script
 `scripts/cell_count.py`, and `scripts/gate_sim.sh` (a four-state Icarus run of the netlist in which no control
 output is unknown after reset, and a scan shift through every chain). `scripts/prove_checks_fail.sh` shows each of
 them failing on a damaged input.
+
+## Known weaknesses
+
+- The four surviving mutants of the last `signoff` mutant run (an output injection that flips every compared bit
+  instead of one, the copy's `in_ready` without its busy term, the resolve drop at T0, and an inverted clock on
+  one checkpoint macro) change nothing that the ports show under the interface rules, so the bench cannot see
+  them. They are not proved equivalent.
+- Eight of the 24 SRAM clock pins arrive less than 60 ps early at FF (40 to 58 ps), so their hold margin rests on
+  delay cells (run r03).
+- `NUM_CHECKPOINTS` stays at the planned 32. At 24 the design has 896 fewer cells (0.9%), since the checkpoints
+  are macro rows (record 02).
+- The bench assumes `NUM_CHECKPOINTS` = 32, because a bench may not read or override the parameter.
+- The four-state reset run and the scan shift simulation were run on the scan-stitched netlist of run r03, not yet
+  on a routed netlist.
