@@ -182,5 +182,5 @@ signoff: $(BUILD)/final.gds
 	python3 scripts/cell_count.py $(BUILD)/final.odb
 	scripts/gate_sim.sh reset $(BUILD)/final.odb
 	scripts/gate_sim.sh shift $(BUILD)/final.odb
-	scripts/prove_checks_fail.sh $(BUILD)/global_place.odb $(BUILD)/1_synth.v flow/config.mk flow/pin_order.txt $(BUILD)/final.odb
+	scripts/prove_checks_fail.sh $(BUILD)/place.odb $(BUILD)/1_synth.v flow/config.mk flow/pin_order.txt build/checks/gate_shift_final/netlist.v $(BUILD)/scan.odb
 	grep -q "SIGNOFF PASS" build/signoff/urtica_ren.log

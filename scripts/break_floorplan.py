@@ -68,8 +68,24 @@ def flip_macro(block):
     sys.exit("no checkpoint macro")
 
 
+def crowd(block):
+    # Swap every single-drive scan flop for the four-drive one, which is about a quarter larger
+    database = block.getChip().getDb()
+    larger = database.findMaster("SDFHx4_ASAP7_75t_L")
+    if larger is None:
+        sys.exit("no SDFHx4_ASAP7_75t_L master")
+    swapped = 0
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == "SDFHx1_ASAP7_75t_L":
+            inst.swapMaster(larger)
+            swapped += 1
+    if swapped == 0:
+        sys.exit("no SDFHx1_ASAP7_75t_L to swap")
+    return "swapped %d scan flops for SDFHx4_ASAP7_75t_L" % swapped
+
+
 def main():
-    damages = {"pin": swap_pins, "fence": stray_cell, "orient": flip_macro}
+    damages = {"pin": swap_pins, "fence": stray_cell, "orient": flip_macro, "crowd": crowd}
     parser = argparse.ArgumentParser(description="Write a copy of a database with one deliberate floorplan fault. "
                                      "Run as: openroad -python -exit scripts/break_floorplan.py IN OUT KIND")
     parser.add_argument("source")

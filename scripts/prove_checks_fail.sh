@@ -8,6 +8,7 @@ netlist=${2:-build/flow/synth/urtica_ren.v}
 config=${3:-flow/config.mk}
 pin_order=${4:-flow/pin_order.txt}
 stitched=${5:-}
+start=${6:-build/flow/scan.odb}
 
 # Keep the damaged copies apart, and let no pending row hide a planted fault
 work=build/checks/faults
@@ -49,6 +50,19 @@ for kind in pin fence orient; do
     expect_failure "$kind" "$item" "$work/$kind.log" \
         openroad -no_splash -exit -python scripts/check_floorplan.py "$copy" --config "$config" --pin-order "$pin_order" --scan none --global-placement
 done
+
+# Starting utilization with larger scan flops in the floorplan database
+copy=$work/crowd.odb
+rm -f "$copy"
+openroad -no_splash -exit -python scripts/break_floorplan.py "$start" "$copy" crowd >"$work/crowd.damage.log" 2>&1
+if [ $? -ne 0 ] || [ ! -f "$copy" ]; then
+    echo "MISSED crowd: no damaged copy, see $work/crowd.damage.log"
+    misses=$((misses + 1))
+else
+    echo "damage crowd: $(grep -v '^\[\(INFO\|WARNING\)' "$work/crowd.damage.log" | tail -1)"
+    expect_failure "crowd" "utilization/die" "$work/crowd.log" \
+        openroad -no_splash -exit -python scripts/check_floorplan.py "$database" --config "$config" --pin-order "$pin_order" --scan none --global-placement --start "$copy"
+fi
 
 # Floorplan check on a missing database
 expect_failure "missing database" "readable" "$work/missing.log" \
