@@ -23,5 +23,5 @@ Legalization then failed inside the main fence::
 Diagnosis: the provisional core was sized from the plan's cell estimate. At the synthesized area the fences are
 90% full before any repair buffer is added.
 
-Fix: the outline is set from the synthesized area at the plan's 43% (record ``02_outline_and_placement``). Nothing
+Fix: the outline is set from the synthesized area at the specification's 43% (record ``02_outline_and_placement``). Nothing
 in the RTL was cut or padded.

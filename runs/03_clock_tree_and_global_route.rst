@@ -23,7 +23,7 @@ The stage's own report::
     cts: fast setup WNS 349.0 TNS 0.0, hold WNS 14.7 TNS 0.0 ps
 
 The SRAM clock pins arrive 51 to 116 ps before the registers' mean at SS and 40 to 81 ps at FF. Eight of the 24
-are under the 60 ps that the plan sets at FF (finding B4), so their hold rests on the delay cells that hold repair
+are under the 60 ps that the specification sets at FF (finding B4), so their hold rests on the delay cells that hold repair
 added. Hold repair inserted 4,297 buffers (+2.9% area), most of them on scan-data pins between neighbouring flops.
 
 Global route
