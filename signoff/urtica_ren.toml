@@ -79,9 +79,9 @@ reason = "asynchronous pin, synchronized by two flops in the reg_clk domain and 
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers so that the tester controls reset directly, and the pins are held static while the chains shift"
+reason = "scan_mode bypasses the core reset synchronizer so that the tester controls reset directly, and the pin is held static while the chains shift; the shift SDC times reg_rst_n as a synchronous input on reg_clk"
 
 # Register port handshake
 [[crossing]]
