@@ -44,3 +44,14 @@ Timing on global-route parasitics::
 The antenna check found no violation. Setup lost about 42 ps from the tree to global route, and fast-corner hold
 about 45 ps. Both are left to the ECO stage on the routed database, since the global route has no overflow and
 the setup miss is under 4% of the period. Detailed routing was started on this database.
+
+Structure and crossings
+-----------------------
+
+``signoff run --only structure,crossings`` was run with the clock-tree database standing in for the final one.
+Structure passed 7 of 7 items. Crossings failed one item::
+
+    fail other/core_rst_n: reg_rst_n: matches no crossing that an earlier entry has not taken
+
+The shift SDC times ``reg_rst_n`` as a synchronous input on ``reg_clk``, so the shift-mode entry that named both
+reset pins matched nothing for it. With the entry narrowed to ``core_rst_n``, crossings passed 9 of 9.
