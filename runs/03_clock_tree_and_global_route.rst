@@ -55,3 +55,11 @@ Structure passed 7 of 7 items. Crossings failed one item::
 
 The shift SDC times ``reg_rst_n`` as a synchronous input on ``reg_clk``, so the shift-mode entry that named both
 reset pins matched nothing for it. With the entry narrowed to ``core_rst_n``, crossings passed 9 of 9.
+
+Detailed routing
+----------------
+
+Detailed routing of this database started at the end of global routing, with 8 threads, and had run for about
+1 hour 50 minutes without finishing when the session ended. Its log is written in blocks, so no iteration count
+was seen. No routed database, GDS, parasitics, power, IR drop, DRC or LVS figure exists yet. The next run repeats
+``make final gds`` from this stage.

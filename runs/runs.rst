@@ -10,4 +10,5 @@ run   RTL      stage reached     WNS (ps)  TNS (ps) hold    overflow   DRC   are
 r01   7dd37b4  legalization      n/a       n/a      n/a     n/a        n/a   12,894 synth  ``01_first_synthesis.rst``
 r02   ba1d076  placement         +20.7     0.0      n/a     n/a        n/a   14,771 placed ``02_outline_and_placement.rst``
 r03   ba1d076  global route      -43.6     -613.2   -30.0   0          n/a   n/a           ``03_clock_tree_and_global_route.rst``
+r03   ba1d076  detailed route    n/a       n/a      n/a     0          n/a   n/a           not finished, see the record
 ===== ======== ================= ========= ======== ======= ========== ===== ============= ===============================

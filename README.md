@@ -17,9 +17,9 @@ is in `doc/design_review.rst`, and `runs/` holds the run table and the records o
 
 This is the base revision. It is **not signed off**. The RTL is frozen at commit ba1d076, and the outline
 (core 259.2 x 129.6 um, die 263.52 x 133.92 um) is set from that netlist at 43%. The frozen design has been
-placed, scan-stitched, given its clock trees and routed globally without overflow (run r03). Detailed routing,
-the ECO round, the GDS, power and IR drop, and the whole `signoff` run have not been completed, so none of their
-checks is recorded as passing. The move-elimination revision has not been started. Open items stand in
+placed, scan-stitched, given its clock trees and routed globally without overflow (run r03). Detailed routing
+was started in run r03 and did not finish. The ECO round, the GDS, power and IR drop, DRC, LVS and the whole
+`signoff` run have not been completed, so none of their checks is recorded as passing. The move-elimination revision has not been started. Open items stand in
 `signoff/pending` and below.
 
 ## Targets and results
