@@ -25,6 +25,11 @@ The 52,000-cell drop adds about 8% of cells in the copies' allocation loop (abou
 Placement
 ---------
 
+This run used the placement scripts as they stood before two later commits: ``place.tcl`` now lifts the scan-mode
+case analysis around ``repair_design`` so that the scan-enable net is buffered there (run r03 buffered it at scan
+stitching instead), and ``setup.tcl`` now puts repair buffers named into a copy in that copy's fence. The CI run of
+the committed scripts placed the same netlist legally and passed the floorplan check (43.1% at the start).
+
 Floorplan, power grid, scan swap, global placement and repair ran with 8 threads. After global placement the
 worst slack at SS was -313 ps, almost all of it on unbuffered high-fanout nets. After ``repair_design``,
 legalization in the fences and one round of ``repair_timing``::
