@@ -25,7 +25,9 @@
       "+test=parity",
       "+test=resets",
       "+test=regport",
-      "+test=lockstep"
+      "+test=lockstep",
+      "+test=dispatch_handshake",
+      "+test=head_refill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -116,6 +116,54 @@ covers the finding has been made. Bench results are from ``signoff run --only be
      - Hold at SS and FF on every macro input after the clock tree
      - planned
 
+A second reading of the plan against the requirements gave five more cases. Each was checked on the
+specification and, where the part is built, by a bench test on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 20 12
+
+   * - ID
+     - Case
+     - Rule or fix
+     - Test
+     - Result
+   * - S1
+     - In the final revision a recovery that neither rebuilds nor keeps the shared-tag table either frees a tag
+       that a second register still maps, or never frees the tags of flushed moves.
+     - The rebuild clears the table and refills it from the duplicate tags in the streamed retirement map, and
+       writes every free tag (up to 104 in 18 rows). Specification, section Move elimination.
+     - Planned with the final revision (moves retired or flushed before a recovery)
+     - not built yet
+   * - S2
+     - A dispatch unit that raises ``dispatch_ready`` only in answer to ``dispatch_valid`` hangs if the unit
+       waits for a ready before it offers a group.
+     - ``dispatch_valid`` never waits for ``dispatch_ready``, because the pin stage's own registered room pops
+       R3. Interface specification, section Dispatch.
+     - Bench dispatch_handshake
+     - passes (bench, frozen RTL)
+   * - S3
+     - Groups held in R3 and T4 at m could still be handed to dispatch during the flush and retired later with
+       tags that the rebuild frees.
+     - Both pin stages are emptied from m and held empty while ``flush_req`` is high, and the copies' queues are
+       emptied at m+5. Interface specification, section Flush and fault.
+     - Bench assertion in every run (no ``dispatch_valid`` while ``flush_req`` is high) and a recovery with
+       full queues and ``dispatch_ready`` high
+     - passes (bench, frozen RTL)
+   * - S4
+     - An op that retires within a few cycles of dispatch, such as an eliminated move, can write a faulty tag
+       into both retirement maps before ``flush_req`` rises, and the recovery then restores the fault.
+     - An op taken at dispatch in cycle t retires in t+6 or later. Interface specification, section Retire.
+     - Bench assertion on the bench's own retire timing, and the final revision's case in the specification
+     - rule added, bench keeps it
+   * - S5
+     - A 12-tag head buffer whose row arrives two cycles after the read stalls a group of four destinations
+       after groups of one, four and four, with the list far from empty.
+     - The row is used in the cycle it leaves the macro and the read is decided with the cycle's pop count, so
+       12 tags suffice. Specification, section Free list.
+     - Bench head_refill (1, 4, 4, 4 and mixed patterns per class, no stall allowed)
+     - passes (bench, frozen RTL)
+
 The review also worked through the in-group dependency check, two retiring lanes on one register, checkpoint
 release, the input queue, the two-cycle input delay, the port count against the south edge (444 pins on 192 um),
 the port budgets at both corners, the allocation loop (about 650 ps of about 1,170 ps) and the restore bound (r+4

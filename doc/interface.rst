@@ -373,12 +373,20 @@ pins in cycle r itself is handed to dispatch, and if it is on the wrong path the
 A group taken at decode in cycle t is offered at dispatch in t+4 at the earliest, and ``dispatch_ready`` acts on
 the pins in the same cycle.
 
+``dispatch_valid`` never waits for ``dispatch_ready``. After reset, after a mispredict and after a recovery the
+next group is offered whatever ``dispatch_ready`` is, so the dispatch unit may raise ``dispatch_ready`` only in
+answer to ``dispatch_valid``.
+
 Retire
 ======
 
 ``retire_valid`` is never refused. Lanes are in program order (lane 0 oldest), any subset may be valid, and a
 lane retires only an op that wrote a register and has been taken at dispatch. The core retires in program order,
 so an op retires only after every older branch has resolved.
+
+An op taken at dispatch in cycle t must not retire before t+6. A group that differs between the copies at the
+pins in cycle t raises ``flush_req`` in t+4 (m), and retires up to m+1 are still applied. An earlier retire of a
+faulty tag would write it into both retirement maps with good parity, and the rebuild would restore the fault.
 
 Retires are applied during a restore. During a recovery, retires in cycles m and m+1 are applied, and
 ``retire_valid`` must be low from m+2 until ``flush_req`` falls (m is the first cycle with ``flush_req`` high).

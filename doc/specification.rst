@@ -617,6 +617,34 @@ supply pins are its M9 straps, and signals never use M8 or M9. The static drop i
 the M9 supply pins with 0.5 mW for each SRAM macro (12 mW for the 24). The block is one level, so this limit is its
 own share, and the drop in the SoC grid above the M9 pins adds to it.
 
+Move elimination
+================
+
+The final revision renames an integer move flagged by ``decode_move`` onto its source's tag instead of a new
+one, at most one move per group, and reports it in ``dispatch_eliminated``. This section holds the rules that the
+revision must keep. It is not built yet.
+
+An eight-entry shared-tag table in each copy holds the tags that have two owners. A retire that replaces one
+owner of a shared tag frees nothing and leaves the tag with one owner. The tag goes back to the free list only
+when its last owner is replaced. A mispredict drops the entries of the squashed moves.
+
+A recovery rebuilds the table as well. The streamed retirement map shows every tag that two registers hold, and
+those duplicates are the only valid entries afterwards, so the rebuild clears the table and writes one entry for
+each duplicate it sees. Clearing the table without that step would free a tag on the next retire of one owner
+while the other still maps it. Keeping the old entries would leave the tags of flushed moves off the free list for
+good. With shared tags the map holds fewer than 32 distinct integer tags, so the rebuild writes every free tag,
+up to 104 in 18 rows, and ``recovery_cycles`` grows by two rows to about 32 against the limit of 38.
+
+An eliminated move needs no execution, so it could reach the head of the reorder buffer within a cycle or two.
+It is still bound by the rule of the interface specification, section Retire, that an op taken at dispatch in
+cycle t retires in t+6 or later. Otherwise a faulty tag given to the move could retire into both retirement maps
+before ``flush_req`` rises, and the recovery would rebuild the copies with it.
+
+The testbench of the revision adds these cases. A move r2 from r1 retires, a recovery follows, and retires that
+replace r1 and then r2 must free the shared tag exactly once, after the second. A move is flushed by a recovery
+before it retires, and its tag must be free after the rebuild. An eliminated move is retired at t+6 after a
+dispatch fault injected in cycle t, and the recovery must correct it.
+
 Vt
 ==
 

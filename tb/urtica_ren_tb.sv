@@ -9,6 +9,8 @@ module urtica_ren_tb;
   localparam int CASE_DEPTH = 4096;
   localparam int RESTORE_LIMIT = 5;
   localparam int RECOVERY_LIMIT = 38;
+  localparam int RETIRE_DELAY = 6;
+  localparam int FULL_PIPE_GROUPS = 8;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int STUCK_CYCLES = 600;
   localparam int REG_TIMEOUT = 200;
@@ -178,6 +180,7 @@ module urtica_ren_tb;
   int    seed;
   real   core_half_ns;
   real   sample_delay_ns;
+  real   settle_ns;
   int    cycle;
   int    error_count;
   bit    keep_going;
@@ -220,6 +223,10 @@ module urtica_ren_tb;
   int         ready_low_pct;
   int         hold_ready_cycles;
   int         ready_override;
+  bit         ready_from_valid;
+  bit         ready_coin;
+  bit         dispatch_valid_seen;
+  bit         ready_on_flush;
   bit         retire_enable;
   int         retire_pct;
   int         retire_max;
@@ -309,6 +316,25 @@ module urtica_ren_tb;
   bit         previous_hold_valid;
   dispatch_t  previous_dispatch;
   bit         previous_mispredict;
+
+  // Dispatch handshake
+  int         handshake_holds;
+  int         handshake_pin_mispredicts;
+
+  // Retire age
+  int         dispatched_cycle [2][128];
+
+  // Flush with full queues
+  bit         flush_probe;
+  int         flush_probe_depth;
+  bit         post_flush_probe;
+  int         flush_fall_cycle;
+
+  // Head buffer refill
+  int         refill_first;
+  int         refill_last;
+  int         refill_accept_cycle;
+  int         refill_low [2];
 
   // Register port
   bit         reg_busy;
@@ -644,6 +670,17 @@ module urtica_ren_tb;
     return free_tail[c] - free_head[c];
   endfunction
 
+  function automatic int refill_need(group_t g, int c);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (g.lane_valid[lane] && g.dst_valid[lane] && g.dst_arch[6 * lane + 5] == c[0]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   //--------------------------------------------------------------------------
   // Stimulus
 
@@ -737,7 +774,7 @@ module urtica_ren_tb;
       if (inflight[0].is_branch && !inflight[0].resolved) begin
         break;
       end
-      if (inflight[0].cycle >= cycle) begin
+      if (cycle - int'(inflight[0].cycle) < RETIRE_DELAY) begin
         break;
       end
       if (!inflight[0].has_dst) begin
@@ -814,6 +851,9 @@ module urtica_ren_tb;
           if (flags[1] && !drained()) begin
             return;
           end
+          if (!directed_retire_due(word[3:0])) begin
+            return;
+          end
           directed_retire(word[55:0]);
           case_pc++;
           return;
@@ -882,6 +922,28 @@ module urtica_ren_tb;
     end
   endfunction
 
+  // Hold a retire record until every op it names has been at dispatch for RETIRE_DELAY cycles
+  function automatic bit directed_retire_due(logic [3:0] lanes);
+    int index;
+    index = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane]) begin
+        continue;
+      end
+      while (index < inflight.size() && !inflight[index].has_dst && inflight[index].resolved) begin
+        index++;
+      end
+      if (index >= inflight.size()) begin
+        return 1;
+      end
+      if (cycle - int'(inflight[index].cycle) < RETIRE_DELAY) begin
+        return 0;
+      end
+      index++;
+    end
+    return 1;
+  endfunction
+
   function automatic void directed_retire(logic [55:0] fields);
     logic [3:0] lanes;
     lanes = fields[3:0];
@@ -897,7 +959,7 @@ module urtica_ren_tb;
         void'(inflight.pop_front());
       end
       if (inflight.size() == 0 || !inflight[0].has_dst || inflight[0].arch != arch || inflight[0].tag != tag ||
-          (inflight[0].is_branch && !inflight[0].resolved) || inflight[0].cycle >= cycle) begin
+          (inflight[0].is_branch && !inflight[0].resolved) || cycle - int'(inflight[0].cycle) < RETIRE_DELAY) begin
         fail($sformatf("case %s: retire lane %0d (%s%0d on tag %0d) is not the oldest retirable op in the scoreboard (%s)",
                        case_name, lane, arch[5] ? "f" : "x", arch[4:0], tag,
                        inflight.size() == 0 ? "none in flight" :
@@ -1002,6 +1064,11 @@ module urtica_ren_tb;
     end
 
     // Dispatch ready
+    ready_from_valid = 0;
+    if (ready_on_flush && flush_req) begin
+      ready_on_flush = 0;
+      ready_override = -1;
+    end
     if (ready_force_high > 0) begin
       dispatch_ready = 1;
       ready_force_high--;
@@ -1014,6 +1081,13 @@ module urtica_ren_tb;
       case (ready_mode)
         1: dispatch_ready = $urandom_range(99, 0) >= ready_low_pct;
         2: dispatch_ready = !dispatch_ready ? 1'b1 : ($urandom_range(99, 0) >= ready_low_pct);
+        3: begin
+          // The cycle engine sets it once dispatch_valid has settled
+          dispatch_ready = 0;
+          ready_coin = $urandom_range(99, 0) >= ready_low_pct;
+          ready_from_valid = 1;
+        end
+        4: dispatch_ready = dispatch_valid_seen && ($urandom_range(99, 0) >= ready_low_pct);
         default: dispatch_ready = 1;
       endcase
     end
@@ -1102,6 +1176,7 @@ module urtica_ren_tb;
     decode_fire = decode_valid && decode_ready;
     dispatch_fire = dispatch_valid && dispatch_ready;
     mispredict_now = resolve_valid && resolve_mispredict;
+    dispatch_valid_seen = dispatch_valid;
 
     // Core reset bookkeeping
     if (!core_rst_n && !core_reset_active) begin
@@ -1125,6 +1200,8 @@ module urtica_ren_tb;
       nested_pending = 0;
       schedule_resolves = 0;
       forced_resolve_valid = 0;
+      flush_probe = 0;
+      post_flush_probe = 0;
       model_reset();
       dispatched_at_reset = dispatched_groups;
       note($sformatf("[%0d] core_rst_n released", cycle));
@@ -1160,6 +1237,29 @@ module urtica_ren_tb;
       note($sformatf("[%0d] decode_ready high %0d cycles after core reset release", cycle, reset_rebuild_cycles));
     end
 
+    // Check the age of every op the bench retires
+    for (int lane = 0; lane < 4; lane++) begin
+      if (retire_valid[lane]) begin
+        int retire_class;
+        int retire_tag;
+        retire_class = int'(retire_dst_arch[6 * lane + 5]);
+        retire_tag = int'(retire_dst_tag[7 * lane +: 7]);
+        if (cycle - dispatched_cycle[retire_class][retire_tag] < RETIRE_DELAY) begin
+          fail($sformatf("retire lane %0d retires %s tag %0d, taken at dispatch in cycle %0d, %0d cycles early",
+                         lane, retire_class != 0 ? "fp" : "int", retire_tag, dispatched_cycle[retire_class][retire_tag],
+                         RETIRE_DELAY - (cycle - dispatched_cycle[retire_class][retire_tag])));
+        end
+      end
+    end
+
+    // Count held offers and mispredicts that clear a held group
+    if (dispatch_valid && !dispatch_ready) begin
+      handshake_holds++;
+      if (mispredict_now) begin
+        handshake_pin_mispredicts++;
+      end
+    end
+
     // A group held on the pins stays until taken, unless a mispredict or flush clears it
     if (previous_hold_valid && !previous_mispredict && !flush_req) begin
       if (!dispatch_valid) begin
@@ -1173,7 +1273,8 @@ module urtica_ren_tb;
     previous_mispredict = mispredict_now;
 
     if (flush_req && dispatch_valid) begin
-      fail("dispatch_valid high while flush_req is high");
+      fail($sformatf("dispatch_valid high while flush_req is high (flush_req rose at %0d, dispatch_ready %0d)",
+                     flush_active ? flush_rise_cycle : cycle, dispatch_ready));
     end
     if (flush_active && flush_req && cycle >= flush_rise_cycle + 2 && decode_ready) begin
       fail("decode_ready high during recovery");
@@ -1190,6 +1291,18 @@ module urtica_ren_tb;
     end
     if (halted && !fault_uncorrectable) begin
       fail("fault_uncorrectable fell before a core reset");
+    end
+
+    // The first group offered after a probed flush must be one taken at decode after flush_req fell
+    if (post_flush_probe && dispatch_valid) begin
+      post_flush_probe = 0;
+      if (accepted_q.size() == 0 || int'(accepted_q[0].accepted_cycle) < flush_fall_cycle) begin
+        fail($sformatf("first group offered after flush_req fell at %0d is not a group taken at decode after it:%s",
+                       flush_fall_cycle, lane_text(seen)));
+      end else begin
+        note($sformatf("[%0d] first group after the flush offered %0d cycles after flush_req fell, taken at decode in %0d",
+                       cycle, cycle - flush_fall_cycle, accepted_q[0].accepted_cycle));
+      end
     end
 
     // Dispatch
@@ -1213,6 +1326,11 @@ module urtica_ren_tb;
                          cycle - int'(s.accepted_cycle)));
         end
         record_ops(s.group, expected);
+        for (int lane = 0; lane < 4; lane++) begin
+          if (seen.lane_valid[lane] && seen.dst_valid[lane]) begin
+            dispatched_cycle[seen.dst_fp[lane]][seen.dst_tag[7 * lane +: 7]] = cycle;
+          end
+        end
         dispatched_groups++;
         last_dispatch_cycle = cycle;
         if (restore_tracking && s.restore_probe) begin
@@ -1288,6 +1406,15 @@ module urtica_ren_tb;
         fail("flush_req rose without a fault to recover from");
       end
       recoveries_allowed--;
+      if (flush_probe) begin
+        flush_probe_depth = accepted_q.size();
+        if (!dispatch_ready) begin
+          fail("bench: dispatch_ready low in the first flush cycle of a full-queue probe");
+        end
+        if (flush_probe_depth < FULL_PIPE_GROUPS) begin
+          fail($sformatf("bench: only %0d groups waited in the unit at the flush, the queues were not full", flush_probe_depth));
+        end
+      end
       discarded_groups += accepted_q.size();
       accepted_q.delete();
       restore_tracking = 0;
@@ -1300,6 +1427,11 @@ module urtica_ren_tb;
       accepted_q.delete();
       model_rebuild();
       note($sformatf("[%0d] flush_req fell after %0d cycles", cycle, cycle - flush_rise_cycle));
+      if (flush_probe) begin
+        flush_probe = 0;
+        post_flush_probe = 1;
+        flush_fall_cycle = cycle;
+      end
     end
     if (waiting_ready_after_flush && decode_ready && !flush_req) begin
       waiting_ready_after_flush = 0;
@@ -1335,6 +1467,24 @@ module urtica_ren_tb;
     if (trace && resolve_valid) begin
       note($sformatf("[%0d] resolve %0d%s", cycle, resolve_ckpt_id, resolve_mispredict ? " mispredict" : ""));
     end
+
+    // Refill groups move in consecutive cycles
+    if (decode_valid && int'(offer.number) >= refill_first && int'(offer.number) <= refill_last) begin
+      for (int c = 0; c < 2; c++) begin
+        if (free_count(c) < refill_low[c]) begin
+          refill_low[c] = free_count(c);
+        end
+      end
+      if (!decode_ready) begin
+        fail($sformatf("decode_ready low for refill group %0d (%0d int and %0d fp destinations) with %0d int and %0d fp tags free",
+                       offer.number, refill_need(offer.group, 0), refill_need(offer.group, 1), free_count(0), free_count(1)));
+      end else if (int'(offer.number) > refill_first && cycle != refill_accept_cycle + 1) begin
+        fail($sformatf("refill group %0d taken at decode in %0d, the group before it in %0d", offer.number, cycle,
+                       refill_accept_cycle));
+      end
+      refill_accept_cycle = cycle;
+    end
+
     if (decode_fire) begin
       if (!mispredict_now && !flush_req) begin
         offer.accepted_cycle = cycle;
@@ -1345,7 +1495,8 @@ module urtica_ren_tb;
     end
 
     // Progress
-    if (accepted_q.size() > 0 && dispatch_ready && cycle - last_dispatch_cycle > STUCK_CYCLES && !flush_active && !halted) begin
+    if (accepted_q.size() > 0 && (dispatch_ready || ready_mode >= 3) && cycle - last_dispatch_cycle > STUCK_CYCLES &&
+        !flush_active && !halted) begin
       fail($sformatf("no group dispatched for %0d cycles with %0d accepted", STUCK_CYCLES, accepted_q.size()));
     end
     if (accepted_q.size() == 0) begin
@@ -1987,7 +2138,28 @@ module urtica_ren_tb;
     trigger_output_mismatch("under back-pressure");
     wait_cycles(300);
     quiesce("after back-pressure recovery");
-    reg_expect(ADDR_MISMATCH, 32'd12, "MISMATCH_COUNT at the end");
+    reg_expect(ADDR_MISMATCH, 32'd12, "MISMATCH_COUNT after the back-pressure recovery");
+
+    // Flush with the queues full and dispatch_ready rising in the first flush cycle
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("[%0d] recovery: flush with full queues and dispatch_ready high from m, round %0d", cycle, round));
+      set_random_traffic();
+      decode_pct = 100;
+      fp_pct = 30 * round;
+      ready_override = 0;
+      wait_cycles(30 + 10 * round);
+      ready_on_flush = 1;
+      flush_probe = 1;
+      trigger_output_mismatch("full queues at m");
+      note($sformatf("[%0d] recovery: %0d groups were waiting in the unit at m", cycle, flush_probe_depth));
+      wait_cycles(60);
+      if (post_flush_probe) begin
+        fail("no group offered at dispatch within 60 cycles after the flush");
+        post_flush_probe = 0;
+      end
+      quiesce("after a full-queue flush");
+    end
+    reg_expect(ADDR_MISMATCH, 32'd15, "MISMATCH_COUNT at the end");
     note($sformatf("[%0d] recovery: retires in %0d cycles of flush_req before the stream", cycle, retires_in_flush));
     if (retires_in_flush == 0) begin
       fail("no retire reached the unit in the cycles m and m+1 of a recovery");
@@ -2469,6 +2641,170 @@ module urtica_ren_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Dispatch handshake and head buffer refill runs
+
+  task automatic run_dispatch_handshake();
+    int accepted_start;
+    int dispatched_start;
+    int discarded_start;
+    int holds_start;
+    int pin_mispredicts_start;
+    int mispredicts_start;
+    int accepted_count;
+    int dispatched_count;
+    int discarded_count;
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 0) begin
+        note($sformatf("[%0d] dispatch_handshake: dispatch_ready from dispatch_valid in the same cycle", cycle));
+      end else begin
+        note($sformatf("[%0d] dispatch_handshake: dispatch_ready one cycle after dispatch_valid", cycle));
+      end
+      set_random_traffic();
+      decode_pct = 90;
+      branch_pct = 35;
+      resolve_pct = 60;
+      mispredict_pct = 25;
+      nested_pct = 20;
+      ready_mode = 3 + phase;
+      ready_low_pct = 40;
+
+      // Start from a core reset with decode already offering
+      core_reset(4);
+      accepted_start = accepted_groups;
+      dispatched_start = dispatched_groups;
+      discarded_start = discarded_groups;
+      holds_start = handshake_holds;
+      pin_mispredicts_start = handshake_pin_mispredicts;
+      mispredicts_start = mispredicts_seen;
+      wait_decode_ready(200, "dispatch handshake after reset");
+      wait_cycles(800);
+
+      // Recovery in mid-traffic
+      note($sformatf("[%0d] dispatch_handshake: recovery", cycle));
+      trigger_output_mismatch("dispatch handshake");
+      wait_cycles(800);
+      quiesce("dispatch handshake");
+
+      accepted_count = accepted_groups - accepted_start;
+      dispatched_count = dispatched_groups - dispatched_start;
+      discarded_count = discarded_groups - discarded_start;
+      note($sformatf("[%0d] dispatch_handshake: %0d groups taken at decode, %0d dispatched, %0d discarded, %0d held cycles, %0d mispredicts (%0d with a group held)",
+                     cycle, accepted_count, dispatched_count, discarded_count, handshake_holds - holds_start,
+                     mispredicts_seen - mispredicts_start, handshake_pin_mispredicts - pin_mispredicts_start));
+      if (accepted_count != dispatched_count + discarded_count) begin
+        fail($sformatf("%0d groups taken at decode, but %0d dispatched and %0d discarded", accepted_count, dispatched_count,
+                       discarded_count));
+      end
+      if (dispatched_count < 500) begin
+        fail($sformatf("only %0d groups dispatched with dispatch_ready following dispatch_valid", dispatched_count));
+      end
+      if (handshake_holds == holds_start || handshake_pin_mispredicts == pin_mispredicts_start) begin
+        fail("bench: no held offer, or no mispredict while a group was held");
+      end
+    end
+    ready_mode = 0;
+  endtask
+
+  function automatic group_t refill_group(int int_count, int fp_count);
+    group_t g;
+    int lanes [4];
+    g = random_group();
+    g.branch = '0;
+    g.dst_valid = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes[lane] = lane;
+    end
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      int swap;
+      j = $urandom_range(i, 0);
+      swap = lanes[i];
+      lanes[i] = lanes[j];
+      lanes[j] = swap;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (i < int_count + fp_count) begin
+        g.lane_valid[lanes[i]] = 1;
+        g.dst_valid[lanes[i]] = 1;
+        g.dst_arch[6 * lanes[i] +: 6] = pick_arch(i < int_count ? 0 : 1, 0);
+      end else begin
+        g.lane_valid[lanes[i]] = $urandom_range(1, 0) == 1;
+      end
+    end
+    return g;
+  endfunction
+
+  // Offer groups back to back, destination counts per class cycling through the digits of a pattern
+  task automatic offer_refill_pattern(string int_pattern, string fp_pattern, int groups);
+    string name;
+    int waited;
+    name = $sformatf("int %s fp %s", int_pattern, fp_pattern);
+    traffic_random = 0;
+    waited = 0;
+    while (offer_valid || send_fifo.size() > 0 || accepted_q.size() > 0 || free_count(0) < 48 || free_count(1) < 48) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("bench: decode side not idle or tags short before pattern %s (%0d int, %0d fp free)", name,
+                       free_count(0), free_count(1)));
+        return;
+      end
+    end
+    refill_low[0] = free_count(0);
+    refill_low[1] = free_count(1);
+    refill_first = group_number + 1;
+    refill_last = group_number + groups;
+    for (int i = 0; i < groups; i++) begin
+      int int_count;
+      int fp_count;
+      int_count = int'(int_pattern[i % int_pattern.len()]) - 48;
+      fp_count = int'(fp_pattern[i % fp_pattern.len()]) - 48;
+      send_fifo.push_back(make_sent(refill_group(int_count, fp_count)));
+    end
+    latency_exact = 1;
+    waited = 0;
+    while (offer_valid || send_fifo.size() > 0 || accepted_q.size() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 4 * groups + 100) begin
+        fail($sformatf("pattern %s not dispatched", name));
+        break;
+      end
+    end
+    latency_exact = 0;
+    refill_first = 0;
+    refill_last = -1;
+    note($sformatf("[%0d] head_refill: %s, %0d groups in consecutive cycles, at least %0d int and %0d fp tags free",
+                   cycle, name, groups, refill_low[0], refill_low[1]));
+
+    // Move the head to another row position before the next pattern
+    traffic_random = 1;
+    wait_cycles($urandom_range(40, 15));
+  endtask
+
+  task automatic run_head_refill();
+    string int_patterns [8];
+    string fp_patterns [8];
+    set_random_traffic();
+    decode_pct = 95;
+    dense_pct = 50;
+    retire_pct = 100;
+    retire_full = 1;
+    retire_sparse = 0;
+    resolve_pct = 100;
+    note($sformatf("[%0d] head_refill: mixed traffic", cycle));
+    wait_cycles(300);
+
+    // Integer, then FP, then both classes in one stream
+    int_patterns = '{"1444", "344", "2444", "0", "0", "0", "1444", "30442"};
+    fp_patterns = '{"0", "0", "0", "1444", "344", "2444", "3000", "14002"};
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      offer_refill_pattern(int_patterns[pattern], fp_patterns[pattern], 96);
+    end
+    quiesce("head refill end");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Start-up
 
   function automatic void init_state();
@@ -2570,6 +2906,26 @@ module urtica_ren_tb;
     schedule_mispredict = 0;
     schedule_base = 0;
     calibrated_delay = 0;
+    ready_from_valid = 0;
+    ready_coin = 0;
+    dispatch_valid_seen = 0;
+    ready_on_flush = 0;
+    handshake_holds = 0;
+    handshake_pin_mispredicts = 0;
+    for (int c = 0; c < 2; c++) begin
+      for (int t = 0; t < 128; t++) begin
+        dispatched_cycle[c][t] = -1000000;
+      end
+    end
+    flush_probe = 0;
+    flush_probe_depth = 0;
+    post_flush_probe = 0;
+    flush_fall_cycle = 0;
+    refill_first = 0;
+    refill_last = -1;
+    refill_accept_cycle = 0;
+    refill_low[0] = 0;
+    refill_low[1] = 0;
     model_reset();
   endfunction
 
@@ -2617,6 +2973,7 @@ module urtica_ren_tb;
     void'($urandom(seed));
     core_half_ns = period_ns / 2.0;
     sample_delay_ns = period_ns / 4.0;
+    settle_ns = period_ns / 16.0;
     $display("urtica_ren_tb: test %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
   end
 
@@ -2637,7 +2994,14 @@ module urtica_ren_tb;
     forever begin
       @(negedge core_clk);
       drive_cycle();
-      #(sample_delay_ns);
+
+      // Answer dispatch_valid within the cycle
+      #(settle_ns);
+      if (ready_from_valid) begin
+        dispatch_ready = dispatch_valid && ready_coin;
+      end
+
+      #(sample_delay_ns - settle_ns);
       sample_cycle();
     end
   end
@@ -2663,6 +3027,8 @@ module urtica_ren_tb;
       "resets": run_resets();
       "regport": run_regport();
       "lockstep": run_lockstep();
+      "dispatch_handshake": run_dispatch_handshake();
+      "head_refill": run_head_refill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
