@@ -18,7 +18,7 @@ export FLOW_HOME
 export FLOW_THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan global-place place ci-flow pin-order scan-stitch cts route final gds views eco ci signoff FORCE
+.PHONY: all synth floorplan global-place place ci-flow pin-order scan-stitch cts grt route final gds views eco ci signoff FORCE
 all: place
 
 # Rebuild a stage only when the content of its inputs changes. Each stamp holds the inputs' hashes and is rewritten
@@ -118,15 +118,33 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
+$(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/grt.tcl $(BACK_COMMON))
+
+$(BUILD)/grt.odb: $(BUILD)/grt.hash
+	$(OPENROAD) -log $(LOGS)/grt.log flow/grt.tcl > /dev/null || (tail -20 $(LOGS)/grt.log; exit 1)
+
+grt: $(BUILD)/grt.odb
+
+# Detailed routing prints its progress line by line, so that a long run can be followed
+$(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BACK_COMMON))
 
 $(BUILD)/route.odb: $(BUILD)/route.hash
-	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > /dev/null || (tail -20 $(LOGS)/route.log; exit 1)
+	stdbuf -oL $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 
 route: $(BUILD)/route.odb
 
-$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
+# Repair the last setup and hold misses on extracted parasitics, as an ECO on the routed database
+$(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(BACK_COMMON))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	stdbuf -oL $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/final.hash: $(BUILD)/eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(BACK_COMMON))
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
@@ -148,11 +166,6 @@ views: $(BUILD)/final.odb
 	  VIEW=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	cp constraints/shift.sdc $(BUILD)/views/urtica_ren_shift.sdc
-
-# ECO round on the routed database
-eco: $(BUILD)/final.odb
-	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(LOGS)/eco.log; exit 1)
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/eco.def $(BUILD)/eco.gds
 
 # Continuous integration: the function checks run beside the flow through placement. The floorplan check reads the
 # legalized placement, because global placement still leaves cells on the macros' keep-outs.

@@ -2,8 +2,52 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_corners_stage final
+load_corners_stage route
 set block [ord::get_db_block]
+
+# Note every cell's master and place, to find what the repair adds or changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Give every tie load its own tie cell beside it. One TIELO drives the 19 output buffers of the constant
+# dispatch pins across 190 um of the south strip, at 430 ps of slew. repair_tie_fanout crashes in the
+# detailed placer on a loaded database, so the cells are split here, before the parasitics are read, and
+# legalized with the repairs.
+set split 0
+foreach tie [$block getInsts] {
+  if {![string match TIE* [[$tie getMaster] getName]]} continue
+  set output [$tie getFirstOutput]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] < 2 || [llength [$net getBTerms]] > 0} continue
+  foreach load $loads {
+    set name "[[$load getInst] getName]_[[$load getMTerm] getName]_tie"
+    set cell [odb::dbInst_create $block [$tie getMaster] $name]
+    set tie_net [odb::dbNet_create $block "${name}_net"]
+    $load disconnect
+    $load connect $tie_net
+    [$cell getFirstOutput] connect $tie_net
+    $cell setLocation {*}[[$load getInst] getLocation]
+    $cell setPlacementStatus PLACED
+    set region [[$load getInst] getRegion]
+    if {$region ne "NULL"} {
+      $region addInst $cell
+      [lindex [$region getGroups] 0] addInst $cell
+    }
+    incr split
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
+}
+puts "eco: $split tie loads given their own tie cell"
 
 # Time on extracted parasitics at both corners
 define_process_corner -ext_model_index 0 X
@@ -14,33 +58,34 @@ read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_corners eco_start
 
-# Note every cell's master and place, to find what the repair adds or changes
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair setup, then hold, at both corners
-remove_fillers
+# Repair slew and capacitance on the routed wires, then setup and hold at both corners
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
-claim_copy_cells
-pull_into_fences
 
-# Legalize only the new and resized cells
+# Legalize only the new and resized cells. Each is first claimed by its copy's fence and moved into it.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+    lappend changed [list $inst {*}[$inst getLocation]]
   } else {
     $inst setPlacementStatus LOCKED
   }
 }
 legalize_in_fences -max_displacement {2000 400}
+set moves {}
+foreach entry $changed {
+  lassign $entry inst x y
+  lassign [$inst getLocation] new_x new_y
+  lappend moves [list [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}] [$inst getName]]
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+puts "eco: largest legalization moves (um): [lrange $moves 0 4]"
+set changed [lmap entry $changed {lindex $entry 0}]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -61,16 +106,20 @@ foreach inst $changed {
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} {
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted [$net getName] 1
+  }
+}
 puts "eco: [dict size $rerouted] nets to reroute"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1
 
-# Refill and save
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
-global_connect
-check_placement -verbose
+# Save the repaired database for finishing
+check_antennas -report_file [file join $report_dir eco_antennas.rpt]
 save_stage eco
-write_def [file join $build_dir eco.def]
 
 # Report the repaired timing on fresh parasitics
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]

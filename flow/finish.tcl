@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_corners_stage route
+load_corners_stage eco
 
 # Fill every row gap with plain fillers. Decap cells added after routing can break spacing to the wires.
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
@@ -32,6 +32,19 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_checks -path_delay max -scenes slow -group_path_count 1 -format full_clock_expanded -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 1 -format full_clock_expanded -digits 1
 puts "finish: worst paths in $timing"
+
+# Report the worst hold slack on the macro inputs at each corner
+set macro_inputs [get_pins -of_objects [get_cells -hier -filter "ref_name =~ fake*"] -filter "direction == input"]
+foreach scene {slow fast} {
+  set worst ""
+  foreach pin $macro_inputs {
+    set paths [find_timing_paths -path_delay min -scenes $scene -to $pin]
+    if {[llength $paths] == 0} continue
+    set slack [get_property [lindex $paths 0] slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name $pin]] }
+  }
+  puts [format "finish: macro input hold at %s, worst %.1f ps at %s, %d pins" $scene {*}$worst [llength $macro_inputs]]
+}
 
 # Count the router's violations
 set violations 0

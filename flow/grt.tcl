@@ -1,0 +1,68 @@
+# Global routing, with timing repaired on global-route parasitics before detailed routing
+
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+load_corners_stage cts
+
+# Route signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally, and stop on overflow with the congestion report
+proc route_globally {name} {
+  global report_dir
+  set congestion [file join $report_dir congestion_$name.rpt]
+  if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose} message]} {
+    save_stage grt_failed
+    puts "grt: global route overflows ($message), see $congestion"
+    exit 1
+  }
+}
+
+# Rebuild the routes of the nets that repair or legalization touched
+proc route_changes {name} {
+  global report_dir
+  set congestion [file join $report_dir congestion_$name.rpt]
+  if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+    save_stage grt_failed
+    puts "grt: incremental global route overflows ($message), see $congestion"
+    exit 1
+  }
+}
+
+pin_access
+route_globally grt
+estimate_parasitics -global_routing
+report_corners global_route
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+
+# Repair slew, capacitance and fanout on the routed wires, then legalize in the fences
+repair_design
+global_route -start_incremental
+legalize_in_fences -max_displacement {2000 400}
+route_changes repair_design
+estimate_parasitics -global_routing
+report_corners global_route_repair_design
+
+# Repair setup at SS and hold at FF on the routed wires. The hold margin covers the change from global-route to
+# extracted parasitics seen on the clock-tree database of run r03 (FF hold +14.7 ps after the tree, -30.0 ps
+# at global route).
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+legalize_in_fences -max_displacement {2000 400}
+route_changes repair_timing
+estimate_parasitics -global_routing
+report_corners global_route_repair_timing
+
+# Repair antennas by the technology's rules; the diodes take part in the routes
+repair_antennas -iterations 5
+check_antennas
+estimate_parasitics -global_routing
+report_corners global_route_final
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -violators
+check_placement -verbose
+save_stage grt
