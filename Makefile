@@ -128,7 +128,7 @@ grt: $(BUILD)/grt.odb
 
 # Detailed routing prints its progress line by line, so that a long run can be followed
 $(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
-	$(call stamp,$< flow/route.tcl $(BACK_COMMON))
+	$(call stamp,$< flow/route.tcl $(BACK_COMMON),passes $(ROUTE_END_ITER))
 
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	stdbuf -oL $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
@@ -137,7 +137,7 @@ route: $(BUILD)/route.odb
 
 # Repair the last setup and hold misses on extracted parasitics, as an ECO on the routed database
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(BACK_COMMON))
+	$(call stamp,$< flow/eco.tcl $(BACK_COMMON),passes $(ROUTE_END_ITER))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	stdbuf -oL $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)

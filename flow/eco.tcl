@@ -115,7 +115,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $rerouted] nets to reroute"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
-detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1
+set passes [expr {[info exists ::env(ROUTE_END_ITER)] ? [list -droute_end_iter $::env(ROUTE_END_ITER)] : {}}]
+detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1 {*}$passes
 
 # Save the repaired database for finishing
 check_antennas -report_file [file join $report_dir eco_antennas.rpt]
