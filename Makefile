@@ -137,7 +137,7 @@ route: $(BUILD)/route.odb
 
 # Repair the last setup and hold misses on extracted parasitics, as an ECO on the routed database
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(BACK_COMMON),passes $(ROUTE_END_ITER))
+	$(call stamp,$< flow/eco.tcl $(BACK_COMMON),passes $(ROUTE_END_ITER) repair $(ECO_REPAIR))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	stdbuf -oL $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)

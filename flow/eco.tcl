@@ -5,6 +5,14 @@ set ::clock_tree_built 1
 load_corners_stage route
 set block [ord::get_db_block]
 
+# Pass the routed database on unchanged when ECO_REPAIR is 0, for a first look at a capped routing run whose
+# rerouting would take another full pass
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
+  puts "eco: ECO_REPAIR is 0, the routed database is passed on unchanged"
+  save_stage eco
+  exit
+}
+
 # Note every cell's master and place, to find what the repair adds or changes
 set before {}
 foreach inst [$block getInsts] {

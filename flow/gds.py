@@ -80,8 +80,10 @@ if options.png:
     view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
     view.max_hier_levels = 20
 
-    # Show the routing layers M2 to M7 alone, since the cells' own layers hide the wiring at this scale
-    routing = {20, 30, 40, 50, 60, 70}
+    # Show M3 and M4 alone. M1 and M2 carry the rails and M5 to M9 the grid's straps, which hide the signal
+    # wiring at this scale.
+    view.set_config("text-visible", "false")
+    routing = {30, 40}
     layer = view.begin_layers()
     while not layer.at_end():
         properties = layer.current()
