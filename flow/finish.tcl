@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 load_corners_stage eco
 
-# Fill every row gap with plain fillers. Decap cells added after routing can break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Fill every row gap with plain fillers of both flavours, since a gap beside an SLVT cell takes the SLVT
+# implant. Decap cells added after routing can break spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
