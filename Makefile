@@ -191,8 +191,8 @@ ci:
 signoff: $(BUILD)/final.gds
 	-$(SIGNOFF) -j 8 --out build/signoff/urtica_ren > build/signoff/urtica_ren.log 2>&1; tail -40 build/signoff/urtica_ren.log
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/final.odb --scan stitched --start $(BUILD)/scan.odb
-	python3 scripts/vt_mix.py $(BUILD)/final.odb
-	python3 scripts/cell_count.py $(BUILD)/final.odb
+	openroad -no_splash -exit -python scripts/vt_mix.py $(BUILD)/final.odb
+	openroad -no_splash -exit -python scripts/cell_count.py $(BUILD)/final.odb
 	scripts/gate_sim.sh reset $(BUILD)/final.odb
 	scripts/gate_sim.sh shift $(BUILD)/final.odb
 	scripts/prove_checks_fail.sh $(BUILD)/place.odb $(BUILD)/1_synth.v flow/config.mk flow/pin_order.txt build/checks/gate_shift_final/netlist.v $(BUILD)/scan.odb

@@ -101,7 +101,7 @@ covers the finding has been made. Bench results are from ``signoff run --only be
      - Flat block with fenced regions, XORs beside the checker's outputs, pins ordered with dispatch under
        ``u_main`` and the inputs at the centre.
      - Global route with no overflow on the trial placement
-     - planned (global route of the frozen design)
+     - passes, no overflow on the frozen design (run r04)
    * - B3
      - Partitions holding 90% of the content in 80% of the area run near 49% for 43% over the die.
      - medium
@@ -114,7 +114,7 @@ covers the finding has been made. Bench results are from ``signoff run --only be
      - Offset of at least 60 ps at FF (about 100 ps at SS), checked at both corners, and the rest fixed with delay
        cells.
      - Hold at SS and FF on every macro input after the clock tree
-     - planned
+     - passes with delay cells, worst 91.2 ps at SS and 7.1 ps at FF on extracted parasitics (run r04)
 
 A second reading of the plan against the requirements gave five more cases. Each was checked on the
 specification and, where the part is built, by a bench test on the frozen RTL.

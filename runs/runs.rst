@@ -4,11 +4,13 @@ Runs
 Each row is one run of the flow. Slack is at SS with 5% derates and 40 ps of setup uncertainty, hold at FF.
 Placement figures use ideal clocks. A record of each run that decided something is in this folder.
 
-===== ======== ================= ========= ======== ======= ========== ===== ============= ===============================
-run   RTL      stage reached     WNS (ps)  TNS (ps) hold    overflow   DRC   area (um2)    record
-===== ======== ================= ========= ======== ======= ========== ===== ============= ===============================
-r01   7dd37b4  legalization      n/a       n/a      n/a     n/a        n/a   12,894 synth  ``01_first_synthesis.rst``
-r02   ba1d076  placement         +20.7     0.0      n/a     n/a        n/a   14,771 placed ``02_outline_and_placement.rst``
-r03   ba1d076  global route      -43.6     -613.2   -30.0   0          n/a   n/a           ``03_clock_tree_and_global_route.rst``
-r03   ba1d076  detailed route    n/a       n/a      n/a     0          n/a   n/a           not finished, see the record
-===== ======== ================= ========= ======== ======= ========== ===== ============= ===============================
+=== ======= ============== ======== ======== ===== ======== ====== ============= ======================================
+run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
+=== ======= ============== ======== ======== ===== ======== ====== ============= ======================================
+r01 7dd37b4 legalization   n/a      n/a      n/a   n/a      n/a    12,894 synth  ``01_first_synthesis.rst``
+r02 ba1d076 placement      +20.7    0.0      n/a   n/a      n/a    14,771 placed ``02_outline_and_placement.rst``
+r03 ba1d076 global route   -43.6    -613.2   -30.0 0        n/a    n/a           ``03_clock_tree_and_global_route.rst``
+r03 ba1d076 detailed route n/a      n/a      n/a   0        n/a    n/a           not finished, see the record
+r04 ba1d076 global route   +5.5     0.0      +10.2 0        n/a    n/a           ``04_first_routed_database.rst``
+r04 ba1d076 routed, 1 pass -44.4    -328.1   +2.6  0        76,629 15,862 final  ``04_first_routed_database.rst``
+=== ======= ============== ======== ======== ===== ======== ====== ============= ======================================
