@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow. Slack is at SS with 5% derates and 40 ps of setup uncertainty, hold at FF.
-Placement figures use ideal clocks. A record of each run that decided something is in this folder.
+Placement figures use ideal clocks. A record of each run that decided something is in this folder, and
+``05_first_signoff.rst`` holds the first whole ``signoff`` run, on the routed database of run r04.
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
