@@ -60,6 +60,6 @@ Detailed routing
 ----------------
 
 Detailed routing of this database started at the end of global routing, with 8 threads, and had run for about
-1 hour 50 minutes without finishing when the session ended. Its log is written in blocks, so no iteration count
+1 hour 50 minutes without finishing when the run was stopped. Its log is written in blocks, so no iteration count
 was seen. No routed database, GDS, parasitics, power, IR drop, DRC or LVS figure exists yet. The next run repeats
 ``make final gds`` from this stage.

@@ -58,7 +58,7 @@ with 76,629 violations, most of them on M2::
     Short                0   7422    305   2135     46   1265
     eolKeepOut           0  29133      0   4222      0   3452
 
-Its second pass took 9.4 minutes for the first 10%, which put a clean route well beyond the session. It was
+Its second pass took 9.4 minutes for the first 10%, which put a clean route beyond the time set for this run. It was
 stopped, and routing was repeated with ``ROUTE_END_ITER=0 ROUTE_THREADS=14 ECO_REPAIR=0`` so that a routed
 database exists in this run. That database is routed but not clean, and the ECO stage passed it on unchanged.
 

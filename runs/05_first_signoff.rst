@@ -9,7 +9,7 @@ ended with::
     electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The project's own checks of ``make signoff`` ran beside it on the same database, started by hand so that both
-fitted into the session. Every miss stands in ``signoff/pending`` with its figure.
+fitted into the time set for the run. Every miss stands in ``signoff/pending`` with its figure.
 
 Results
 -------
