@@ -139,12 +139,19 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 route: $(BUILD)/route.odb
 
-# Repair the last setup and hold misses on extracted parasitics, as an ECO on the routed database
-$(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
+# Repair the last misses on extracted parasitics, as an ECO on the routed database: hold in shift mode in one
+# session, then slew, setup and hold in the functional mode and the reroute of both sessions' changes in another
+$(BUILD)/eco_shift.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/eco_shift.tcl constraints/shift.sdc $(BACK_COMMON),repair $(ECO_REPAIR))
+
+$(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.hash
+	$(OPENROAD) -log $(LOGS)/eco_shift.log flow/eco_shift.tcl > /dev/null || (tail -20 $(LOGS)/eco_shift.log; exit 1)
+
+$(BUILD)/eco.hash: $(BUILD)/eco_shift.odb FORCE
 	$(call stamp,$< flow/eco.tcl $(BACK_COMMON),passes $(ROUTE_END_ITER) repair $(ECO_REPAIR) threads $(ROUTE_THREADS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
-	stdbuf -oL $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	ECO_LOG=$(LOGS)/eco.log stdbuf -oL $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 
 eco: $(BUILD)/eco.odb
 

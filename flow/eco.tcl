@@ -1,8 +1,11 @@
-# Post-route timing repair
+# Post-route timing repair, the functional session of the ECO on the routed database
+#
+# It starts from the shift session's database (flow/eco_shift.tcl), repairs slew, setup and hold in the functional
+# mode, then legalizes and reroutes every cell that either session added or changed.
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_corners_stage route
+load_corners_stage eco_shift
 set block [ord::get_db_block]
 
 # Pass the routed database on unchanged when ECO_REPAIR is 0, for a first look at a capped routing run whose
@@ -13,10 +16,27 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
   exit
 }
 
-# Note every cell's master and place, to find what the repair adds or changes
+# Every cell's master and place on the routed database, as the shift session noted them
 set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set handle [open [file join $build_dir eco_before.txt]]
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign $line name master x y
+  dict set before $name [list $master [list $x $y]]
+}
+close $handle
+if {[dict size $before] == 0} {
+  error "eco: no cells in eco_before.txt"
+}
+proc changed_since_route {} {
+  global before block
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
 }
 
 # Give every tie load that repair shared out its own tie cell
@@ -34,9 +54,27 @@ report_corners eco_start
 # Repair slew and capacitance on the routed wires, then setup and hold at both corners
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-repair_design
+
+# The global router follows the changes made in this session only. Connect the pins of the cells that the shift
+# session added or changed again, so that their nets are routed anew with this session's.
+set shift_changed [changed_since_route]
+foreach inst $shift_changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "eco: [llength $shift_changed] cells added or changed by the shift session"
+if {[llength $shift_changed] > [dict size $before] / 20} {
+  error "eco: [llength $shift_changed] cells differ from the routed database, which is more than a repair changes"
+}
+
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
+report_corners eco_repaired
 
 # Legalize only the new and resized cells. Each is first claimed by its copy's fence and moved into it.
 set changed {}
@@ -90,7 +128,39 @@ puts "eco: [dict size $rerouted] nets to reroute"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 set passes [expr {[info exists ::env(ROUTE_END_ITER)] ? [list -droute_end_iter $::env(ROUTE_END_ITER)] : {}}]
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
-detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1 {*}$passes
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch, once the
+# wires around it have changed. Destroy that net's wires too and route again, up to three times; anything else
+# stops the stage.
+set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : ""}]
+for {set attempt 1} {1} {incr attempt} {
+  puts "eco: detailed route, attempt $attempt"
+  if {![catch {detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1 {*}$passes} message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message] || $log_file eq ""} {
+    error "eco: detailed route failed: $message"
+  }
+  flush stdout
+  set handle [open $log_file]
+  set text [read $handle]
+  close $handle
+  set text [string range $text [string last "eco: detailed route, attempt $attempt" $text] end]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    error "eco: DRT-1231 without a pin that can be read in $log_file"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 on $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    puts "eco: DRT-1231 on $pin, rerouting [$net getName] too"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 12}]
 
 # Save the repaired database for finishing
