@@ -7,7 +7,10 @@ Placement figures use ideal clocks. A record of each run that decided something 
 the flow scripts of commit 7f421fc on the RTL of commit 18266de; its routed figures are ``signoff``'s (SS setup,
 FF hold) and the router's count after its first pass. The final revision's placement (commit 32601c3, 4
 threads) is in record 06 too. Run r06 ran the flow scripts of commit 0eb3b4b on the same RTL, stages on 12
-threads and routing on 14, with the router again stopped after its first pass (record 07).
+threads and routing on 14, with the router again stopped after its first pass (record 07). Record 08 holds the
+uncapped route of run r06's global-route database, stopped in its third pass, and the split ECO round on its
+capped route, timed on the ECO's own extraction before its reroute. Run r07 is a trial of the same netlist with
+synthesis's buffers removed before placement, on one thread through the clock tree.
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -26,4 +29,9 @@ r06 18266de placement      +32.2    0.0      n/a   n/a      n/a    14,883 placed
 r06 18266de clock tree     -9.3     -26.6    +7.3  n/a      n/a    n/a           ``07_third_layout_run.rst``
 r06 18266de global route   +9.4     0.0      +6.0  0        n/a    n/a           ``07_third_layout_run.rst``
 r06 18266de routed, 1 pass -34.2    -224.0   -4.5  0        54,857 16,060 final  ``07_third_layout_run.rst``
+r06 18266de routed, 2 pass n/a      n/a      n/a   0        14,682 n/a           ``08_full_route_and_eco.rst``
+r06 18266de ECO, unrouted  +1.2     0.0      +5.1  n/a      n/a    n/a           ``08_full_route_and_eco.rst``
+r07 18266de placement      +32.0    0.0      n/a   n/a      n/a    15,287 placed ``08_full_route_and_eco.rst``
+r07 18266de clock tree     -42.4    -389.8   0.0   n/a      n/a    n/a           ``08_full_route_and_eco.rst``
+r07 18266de global route   n/a      n/a      n/a   n/a      n/a    n/a           not finished, see the record
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

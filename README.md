@@ -29,7 +29,11 @@ GDS, with the detailed router stopped after its first pass: an uncapped route ne
 and about 77 for the next, on 14 threads, which does not fit in a run with the other stages
 (`runs/07_third_layout_run.rst`). The whole `signoff` run on that database is SIGNOFF FAIL; the misses are
 routing, lvs, drc, slack and electrical, each in `signoff/pending` with its figure. The rtl, parasitics, power and
-IR checks now pass, and the clock tree meets its skew targets and the SRAM lead.
+IR checks now pass, and the clock tree meets its skew targets and the SRAM lead. An uncapped route of the same
+database took 58 and 92 minutes for its first two passes and left 14,682 violations after the second, and its
+third pass was lowering the count by about 1,400 an hour when it was stopped; the ECO round, now a shift-mode and
+a functional session, repaired setup and hold in both modes on that database's capped route before its reroute
+(`runs/08_full_route_and_eco.rst`).
 
 The final revision's RTL, bench and sign-off configuration exist, its bench, coverage and mutants pass in
 `signoff` on the patched RTL, and it synthesizes and places in the base's floorplan. Its routing, views and
@@ -85,7 +89,7 @@ Python module (`$PYTHON_EXE`).
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants of the base and the bench of the final revision by `signoff`, the flow through scan stitching (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply at global placement), `signoff --early` on the stitched database, and the floorplan, Vt and cell-count checks |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
-| `make final gds` | scan stitching, clock tree, global routing with repair, detailed routing, the ECO round, fill and the GDS |
+| `make final gds` | scan stitching, clock tree, global routing with repair, detailed routing, the ECO round (hold repair in shift mode, then slew, setup and hold repair in the functional mode and the reroute of both), fill and the GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make picture` | the layout picture above, from the final database |
 | `make signoff` | everything above, the whole `signoff` run and the project's own checks |
@@ -111,8 +115,9 @@ type, layer and place for the run records.
 ## Known weaknesses
 
 - Routing is the base's largest open item. The router's first pass takes 49 minutes on 14 threads and leaves
-  54,857 violations (run r06; 53,379 in run r05), 40% of them M2 end-of-line keep-outs, and its second pass about
-  77 minutes, so a route to zero does not fit in one run with the other stages. One site of padding on each side
+  54,857 violations (run r06; 53,379 in run r05), 40% of them M2 end-of-line keep-outs; uncapped, its second pass
+  took 92 minutes and left 14,682, and its third was lowering that by about 1,400 an hour (record 08), so a route
+  to zero does not fit in one run with the other stages. One site of padding on each side
   of every cell did not lower the count. The markers gather in the pin channels between the checkpoint macro
   columns and in the gap between the two macro rows, where two macros' pin edges (200 signal pins) face each 12 um
   channel in each row; the layout picture shows those channels as the densest cells of each fence
