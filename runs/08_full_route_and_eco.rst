@@ -34,7 +34,7 @@ bandwidth; the first pass took 58 minutes against 49 alone (record 07), with the
    * - 2
      - stopped at 60% after 47 min
      - 13,855 at that point
-     - the pass was reducing the count by about 1,400 per hour
+     - the pass was reducing the count by about 1,000 an hour (827 in 47 minutes)
 
 The router's lines after the second pass (``DRT-0199``)::
 
@@ -56,6 +56,19 @@ So each repair pass revisits nearly the whole die at 75 to 90 minutes, and a rou
 session at this rate. The closing run cannot be made of a longer route alone: the first pass has to leave far
 fewer violations. This is the fourth routing attempt listed in ``signoff/pending`` (r04 stock derating, r05
 M2/M3 derating and density, r06 padding, and this uncapped route).
+
+Where the first pass's markers come from
+----------------------------------------
+
+``scripts/marker_density.py`` relates the capped route's 37,487 markers (record 07) to the routed database in
+5 um bins outside the macros (``runs/reports/r06_marker_density.txt``). The count follows the signal-pin density
+much more than the cell density: bins with more than 14 signal pins per um² (734 of 1,133) hold 28,297 markers,
+38.6 a bin, against 23.9 at 12 to 14 pins, 12 at 6 to 10 and 2.1 below 6. By cell density, bins over 70% hold
+58.4 a bin and bins at 40 to 60% about 31, so the crowded spots add markers but most of them lie in bins of
+ordinary density. With the core frozen, the pins per um² follow the cell count: 114,514 cells in 259.2 x 129.6 um
+less the macros. Padding spreads cells without lowering that, which fits record 07's finding that it left the
+count unchanged. What lowers it is fewer cells for the same logic (synthesis's buffers, and mapping to larger
+cells), or spreading the densest bins where the pins cluster.
 
 The ECO round, split by mode
 ----------------------------
@@ -97,8 +110,10 @@ functional ``repair_design`` keeps the 20% slew and capacitance margins of globa
 slew pins at SS where this repair found 19). The detailed route of the ECO was started and stopped after eight
 minutes: on a capped route it has to repair the whole die's 42,000 markers as well, and it already met DRT-1231
 twice, on ``u_main/u_output_queue.g_entry[1].entry_q[50]`` and ``u_main_pins.held_data[147]``, neither of which
-the ECO changed. The retry on DRT-1231 has not yet run, and the round's reroute and slack on a clean route are
-not measured.
+the ECO changed. The retry on DRT-1231 was then run with a stand-in for the router that fails once with those
+two pins in the log (a test script, not committed): the stage read both pins, found their nets
+(``u_main/renamed_src_tag[46]`` and ``main_out_data[147]``), destroyed their wires and routed again. It has not
+met the real router's failure, and the round's reroute and slack on a clean route are not measured.
 
 Synthesis buffers taken out before placement (trial)
 ----------------------------------------------------
@@ -138,6 +153,17 @@ reading the netlist in the floorplan stage, and ran placement on one thread:
      - -9.3 / +7.3 ps, 4,845
      - -42.4 / 0.0 ps, 3,536
 
-The placer's wire length fell by 18% with 3.3% fewer cells and a third fewer SLVT cells, while the clock tree
-stage ended 33 ps worse on setup, with repair left to global routing. The global-route stage of the trial is
-reported below. The trial is not in the flow.
+The placer's wire length fell by 18% with 3.3% fewer cells and a third fewer SLVT cells, while the clock-tree
+stage ended 33 ps worse on setup, with repair left to global routing. Global routing then did not converge: on
+12 threads (after a first attempt on one thread) it was stopped after 71 minutes still in its first global
+route, where the stack of the running process showed the maze router (``FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::globalRoute``) removing overflow; run r06's whole global-route stage, repair included, took 28
+minutes. The stage's log is written in 4 kB blocks and showed nothing after the resource table, so the overflow
+figures are not known.
+
+The cause is in the placement: with the buffers out, repair buffers the high-fanout nets again from the cells'
+places, with 9,313 buffers of larger sizes (+11.5% of area), and they gather at the loads. Binned at 5 um over
+the rows outside the macros (a one-off script on both placed databases), the trial has 132 bins above 60% cell
+density and 63 above 70%, against 67 and 20 in run r06, and a median of 50% against 45%. The trial is not in the
+flow, so the select nets are still buffered by synthesis. Taking the buffers out needs the placement to spread
+what repair puts back (for example a second global placement after the first repair), judged at global route.

@@ -33,5 +33,5 @@ r06 18266de routed, 2 pass n/a      n/a      n/a   0        14,682 n/a          
 r06 18266de ECO, unrouted  +1.2     0.0      +5.1  n/a      n/a    n/a           ``08_full_route_and_eco.rst``
 r07 18266de placement      +32.0    0.0      n/a   n/a      n/a    15,287 placed ``08_full_route_and_eco.rst``
 r07 18266de clock tree     -42.4    -389.8   0.0   n/a      n/a    n/a           ``08_full_route_and_eco.rst``
-r07 18266de global route   n/a      n/a      n/a   n/a      n/a    n/a           not finished, see the record
+r07 18266de global route   n/a      n/a      n/a   n/a      n/a    n/a           stopped, ``08_full_route_and_eco.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

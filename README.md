@@ -31,9 +31,11 @@ and about 77 for the next, on 14 threads, which does not fit in a run with the o
 routing, lvs, drc, slack and electrical, each in `signoff/pending` with its figure. The rtl, parasitics, power and
 IR checks now pass, and the clock tree meets its skew targets and the SRAM lead. An uncapped route of the same
 database took 58 and 92 minutes for its first two passes and left 14,682 violations after the second, and its
-third pass was lowering the count by about 1,400 an hour when it was stopped; the ECO round, now a shift-mode and
+third pass was lowering the count by about 1,000 an hour when it was stopped; the ECO round, now a shift-mode and
 a functional session, repaired setup and hold in both modes on that database's capped route before its reroute
-(`runs/08_full_route_and_eco.rst`).
+(`runs/08_full_route_and_eco.rst`). The router's markers follow the signal-pin density, which the cell count sets
+in the frozen core. Taking synthesis's buffers out before placement cut the placed wire length by 18% but packed
+repair's buffers at their loads, and global routing did not converge; it is not in the flow (same record).
 
 The final revision's RTL, bench and sign-off configuration exist, its bench, coverage and mutants pass in
 `signoff` on the patched RTL, and it synthesizes and places in the base's floorplan. Its routing, views and
@@ -109,19 +111,23 @@ macro places, die, core and pins of a base database), `scripts/clock_tree.py` (i
 level and block, SRAM clock lead), `scripts/vt_mix.py`, `scripts/cell_count.py`, and `scripts/gate_sim.sh` (a
 four-state Icarus run of the netlist in which no control output is unknown after reset, and a scan shift through
 every chain). `scripts/prove_checks_fail.sh` shows each of them failing on a damaged input.
-`scripts/layout_picture.py` draws the layout picture, and `scripts/route_markers.py` bins the router's markers by
-type, layer and place for the run records.
+`scripts/layout_picture.py` draws the layout picture, `scripts/route_markers.py` bins the router's markers by
+type, layer and place for the run records, and `scripts/marker_density.py` relates them to cell and signal-pin
+density.
 
 ## Known weaknesses
 
 - Routing is the base's largest open item. The router's first pass takes 49 minutes on 14 threads and leaves
   54,857 violations (run r06; 53,379 in run r05), 40% of them M2 end-of-line keep-outs; uncapped, its second pass
-  took 92 minutes and left 14,682, and its third was lowering that by about 1,400 an hour (record 08), so a route
+  took 92 minutes and left 14,682, and its third was lowering that by about 1,000 an hour (record 08), so a route
   to zero does not fit in one run with the other stages. One site of padding on each side
   of every cell did not lower the count. The markers gather in the pin channels between the checkpoint macro
   columns and in the gap between the two macro rows, where two macros' pin edges (200 signal pins) face each 12 um
   channel in each row; the layout picture shows those channels as the densest cells of each fence
   (record 07).
+- The ECO round has not finished a reroute yet. On the capped route its detailed route met DRT-1231 (a pin without
+  an access point) on two flops that it had not changed; the stage now destroys such a net's wires and routes
+  again, up to three times, which has run only against a stand-in for the router (record 08).
 - The clock tree misses the specification's insertion target: 517.6 ps at SS on the capped route against 450 ps,
   because the trim delays every early gate group to the latest one. The stock tree reached about 454 ps but missed
   both skew targets and finding B4.
