@@ -70,6 +70,11 @@ less the macros. Padding spreads cells without lowering that, which fits record 
 count unchanged. What lowers it is fewer cells for the same logic (synthesis's buffers, and mapping to larger
 cells), or spreading the densest bins where the pins cluster.
 
+A synthesis trial with ORFS's area-mapping script (``ABC_AREA = 1``, the netlist only, no placement) gave 101,101
+cells against 102,509 (-1.4%), 362,703 instance pin connections against 372,622 (-2.7%, counted in the netlists)
+and 13,143 um² of cell area against 13,468, with SLVT at 15.8% of cells. On its own it does not change the pin
+density enough to matter, and its timing has not been measured.
+
 The ECO round, split by mode
 ----------------------------
 
