@@ -61,8 +61,8 @@ Where the first pass's markers come from
 ----------------------------------------
 
 ``scripts/marker_density.py`` relates the capped route's 37,487 markers (record 07) to the routed database in
-5 um bins outside the macros (``runs/reports/r06_marker_density.txt``). The count follows the signal-pin density
-much more than the cell density: bins with more than 14 signal pins per um² (734 of 1,133) hold 28,297 markers,
+5 um bins outside the macros (``runs/reports/r06_marker_density.txt``). The count rises with both densities, and
+most steeply with signal pins: bins with 14 or more signal pins per um² (734 of 1,133) hold 28,297 markers,
 38.6 a bin, against 23.9 at 12 to 14 pins, 12 at 6 to 10 and 2.1 below 6. By cell density, bins over 70% hold
 58.4 a bin and bins at 40 to 60% about 31, so the crowded spots add markers but most of them lie in bins of
 ordinary density. With the core frozen, the pins per um² follow the cell count: 114,514 cells in 259.2 x 129.6 um
@@ -71,7 +71,7 @@ count unchanged. What lowers it is fewer cells for the same logic (synthesis's b
 cells), or spreading the densest bins where the pins cluster.
 
 A synthesis trial with ORFS's area-mapping script (``ABC_AREA = 1``, the netlist only, no placement) gave 101,101
-cells against 102,509 (-1.4%), 362,703 instance pin connections against 372,622 (-2.7%, counted in the netlists)
+cells against 102,509 (-1.4%), 362,703 instance pin connections against 372,622 (-2.7%, a one-off count of the netlists)
 and 13,143 um² of cell area against 13,468, with SLVT at 15.8% of cells. On its own it does not change the pin
 density enough to matter, and its timing has not been measured.
 
@@ -112,8 +112,8 @@ Both sessions were run on the capped route of run r06 (``FLOW_TRIAL=ecotest``, 2
 The functional session's own extraction reads the same -34.2 ps of setup as sign-off, but the shift session read
 -32.0 ps of hold where sign-off read -50.2 ps, so the shift session's hold margin is now 25 ps, and the
 functional ``repair_design`` keeps the 20% slew and capacitance margins of global routing (sign-off counted 73
-slew pins at SS where this repair found 19). The detailed route of the ECO was started and stopped after eight
-minutes: on a capped route it has to repair the whole die's 42,000 markers as well, and it already met DRT-1231
+slew pins at SS where this repair found 19). The detailed route of the ECO was stopped about ten minutes
+in: on a capped route it has to repair the whole die's 42,000 markers as well, and it already met DRT-1231
 twice, on ``u_main/u_output_queue.g_entry[1].entry_q[50]`` and ``u_main_pins.held_data[147]``, neither of which
 the ECO changed. The retry on DRT-1231 was then run with a stand-in for the router that fails once with those
 two pins in the log (a test script, not committed): the stage read both pins, found their nets
@@ -124,9 +124,9 @@ Synthesis buffers taken out before placement (trial)
 ----------------------------------------------------
 
 The worst setup path of runs r04 to r06 runs through BUFx2 and INVx1 stages that each drive ten loads, in
-series on a select net (``runs/reports/r06_signoff_worst_setup.txt``). They come from synthesis: ABC buffers every
-net to a fanout of ten, with no placement, and no later stage takes them out; the netlist holds 11,178 such
-buffers. A trial (separate work tree and build folder, the netlist of run r06) called ``remove_buffers`` after
+series on a select net (``runs/reports/r06_signoff_worst_setup.txt``). They come from synthesis: the mapping script's buffering step splits
+high-fanout nets into stages of about ten loads, with no placement, and no later stage takes them out; the
+netlist holds 11,178 buffers. A trial (separate work tree and build folder, the netlist of run r06) called ``remove_buffers`` after
 reading the netlist in the floorplan stage, and ran placement on one thread:
 
 .. list-table::
@@ -167,7 +167,7 @@ minutes. The stage's log is written in 4 kB blocks and showed nothing after the 
 figures are not known.
 
 The cause is in the placement: with the buffers out, repair buffers the high-fanout nets again from the cells'
-places, with 9,313 buffers of larger sizes (+11.5% of area), and they gather at the loads. Binned at 5 um over
+places, with 9,313 buffers, larger on average (+11.5% of area), and they gather at the loads. Binned at 5 um over
 the rows outside the macros (a one-off script on both placed databases), the trial has 132 bins above 60% cell
 density and 63 above 70%, against 67 and 20 in run r06, and a median of 50% against 45%. The trial is not in the
 flow, so the select nets are still buffered by synthesis. Taking the buffers out needs the placement to spread
