@@ -26,14 +26,14 @@ The base revision's RTL is frozen at commit ba1d076 with one later change, `NUM_
 from the review of the first full pass). The outline is the die 263.52 x 131.76 um (2:1) around the core
 259.2 x 129.6 um. Run r06 (flow of commit 0eb3b4b) rebuilt it from synthesis and took it through every stage to a
 GDS, with the detailed router stopped after its first pass: an uncapped route needs about 49 minutes for that pass
-and about 77 for the next, on 14 threads, which does not fit in a run with the other stages
+and 92 for the next, on 14 threads, which does not fit in a run with the other stages
 (`runs/07_third_layout_run.rst`). The whole `signoff` run on that database is SIGNOFF FAIL; the misses are
 routing, lvs, drc, slack and electrical, each in `signoff/pending` with its figure. The rtl, parasitics, power and
 IR checks now pass, and the clock tree meets its skew targets and the SRAM lead. An uncapped route of the same
 database took 58 and 92 minutes for its first two passes and left 14,682 violations after the second, and its
 third pass was lowering the count by about 1,000 an hour when it was stopped; the ECO round, now a shift-mode and
 a functional session, repaired setup and hold in both modes on that database's capped route before its reroute
-(`runs/08_full_route_and_eco.rst`). The router's markers follow the signal-pin density, which the cell count sets
+(`runs/08_full_route_and_eco.rst`). The router's markers rise with the signal-pin density, which the cell count sets
 in the frozen core. Taking synthesis's buffers out before placement cut the placed wire length by 18% but packed
 repair's buffers at their loads, and global routing did not converge; it is not in the flow (same record).
 
@@ -121,8 +121,9 @@ density.
   54,857 violations (run r06; 53,379 in run r05), 40% of them M2 end-of-line keep-outs; uncapped, its second pass
   took 92 minutes and left 14,682, and its third was lowering that by about 1,000 an hour (record 08), so a route
   to zero does not fit in one run with the other stages. One site of padding on each side
-  of every cell did not lower the count. The markers gather in the pin channels between the checkpoint macro
-  columns and in the gap between the two macro rows, where two macros' pin edges (200 signal pins) face each 12 um
+  of every cell did not lower the count. The markers rise with the signal-pin density (38.6 per 5 um bin at 14
+  or more pins per um², 2.1 below 6; record 08), which the cell count sets in the frozen core, and gather most in
+  the pin channels between the checkpoint macro columns and in the gap between the two macro rows, where two macros' pin edges (200 signal pins) face each 12 um
   channel in each row; the layout picture shows those channels as the densest cells of each fence
   (record 07).
 - The ECO round has not finished a reroute yet. On the capped route its detailed route met DRT-1231 (a pin without
