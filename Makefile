@@ -7,9 +7,9 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/urtica_ren/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/urtica_ren/base
 LOGS := $(BUILD)/logs
 
-# The platform overwrites DONT_USE_CELLS in its own file, so it is given on the command line. DFFHQx4 has no scan
-# twin, and the scan flops and clock gates are placed by the flow, not by mapping.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Cells that synthesis and repair may not use, with the reason for each, are in flow/dont_use.txt. The platform
+# overwrites DONT_USE_CELLS in its own file, so the list is given on the command line.
+DONT_USE := $(strip $(shell grep -v -e '^\#' -e '^ *$$' flow/dont_use.txt))
 
 OPENROAD := openroad -no_init -exit
 export FLOW_HOME

@@ -27,6 +27,12 @@ export ASAP7_USE_VT = LVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export SYNTH_ARGS = -noabc
 
+# Map with ORFS's area script. With the cells that flow/dont_use.txt bars for the router's sake, the delay
+# script's netlist (run r08) starts placement at 45.4% of the core, over the specification's starting utilization
+# of 43% (check_floorplan.py allows 44%), and the area script's at 42.8%, with +28.9 ps of setup after placement
+# repair (run record 09).
+export ABC_AREA = 1
+
 # The stock full and half adder map gives slow carry chains at this period, so adders go to ABC.
 export ADDER_MAP_FILE =
 

@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_db [file join $build_dir route.odb]
 read_sdc [file join $project_dir constraints shift.sdc]
 source [file join $platform_dir setRC.tcl]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use [dont_use_cells]
 set_wire_rc -clock -layer M5
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set block [ord::get_db_block]

@@ -31,9 +31,26 @@ proc load_stage {stage} {
   read_sdc [file join $project_dir constraints func.sdc]
   source [file join $platform_dir setRC.tcl]
 
-  # Keep repair off the cells that the platform bars, the scan flops, the clock gates and the flop without a
-  # scan twin
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  # Keep repair off the cells that synthesis may not use either (flow/dont_use.txt gives each reason)
+  set_dont_use [dont_use_cells]
+}
+
+# The cell patterns of flow/dont_use.txt
+proc dont_use_cells {} {
+  global project_dir
+  set handle [open [file join $project_dir flow dont_use.txt]]
+  set patterns {}
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend patterns $line
+    }
+  }
+  close $handle
+  if {[llength $patterns] == 0} {
+    error "flow: no cell patterns in flow/dont_use.txt"
+  }
+  return $patterns
 }
 
 proc save_stage {stage} {
