@@ -103,7 +103,10 @@ Each stage saves its database in `build/flow/` and is redone only when the conte
 Detailed routing runs on 14 threads (`ROUTE_THREADS`), every other stage on 12 (`FLOW_THREADS`); both counts are
 pinned, because a run repeats exactly only at the same count. `ROUTE_END_ITER=N` stops the router after N
 repair passes and `ECO_REPAIR=0` skips the ECO round, for a first look at a routed database; both are part of the
-stages' stamps. `.ci/run` installs what CI needs and runs `make ci`.
+stages' stamps. The router writes its database after each pass that leaves violations
+(`build/flow/route_passes/drt_iterN.odb`), and `make route ROUTE_RESUME=N` continues an unfinished route from the
+database of pass N, in a later session: the router keeps the wires it finds and repairs from the markers it
+finds, with its pass count starting again at 0. `.ci/run` installs what CI needs and runs `make ci`.
 
 The project's own checks cover what `signoff` does not: `scripts/check_floorplan.py` (utilization, fences,
 keep-outs, pin side and order, macro orientation, the 2:1 die, scan, routing layers, and with `--base` the
