@@ -52,6 +52,11 @@ move elimination inside the allocation loop of each copy (about 8% more cells, a
 from an RTL patch with the same outline, fences, pins and macro placement. Buffers that repair and clock-tree synthesis add to a copy's nets join that copy's fence
 before each legalization.
 
+The counts above are those of the sizing runs. Since run r09 the flow keeps synthesis and repair off the AND-OR
+and OR-AND cells whose single-finger pins carried most of the detailed router's markers, and maps with ORFS's
+area script (``flow/dont_use.txt`` and ``flow/config.mk``, run record 09). The base then synthesizes to 108,446
+cells and 13,491 um² with the macros, and starts placement at 42.8% of the core, 44.3% and 44.4% of the fences.
+
 ``NUM_CHECKPOINTS`` sets the checkpoint count. The accepted range is 24 to 32 and the design uses 24, the setting
 whose synthesized cell count comes nearest the planned size. Checkpoint IDs are 5 bits wide at every setting, and
 the ten checkpoint macros keep their 32 rows.

@@ -18,8 +18,8 @@ pays three full passes before the cheaper repair passes start. Records 07 and 08
 pass 1 or 2, so they measured only the expensive part of the schedule; the estimate there that a route to zero
 takes "well over a session at this rate" extrapolated the full passes.
 
-When the database holds wires already, the router turns the full rip-ups of passes 0 to 2 into incremental
-passes (the same function): it keeps the wires, routes what has none, and checks the rest. ``flow/route.tcl`` now
+When the database holds wires already, the router runs passes 0 to 2 in its incremental mode instead of the
+full rip-ups (the same function, ``FlexDR::main``), the mode that its ECO routing uses. ``flow/route.tcl`` now
 writes the database after each pass that leaves markers (the router's ``snapshot`` debug switch,
 ``build/flow/route_passes/drt_iterN.odb``), and ``ROUTE_RESUME=N`` starts a route from the database of pass N,
 so that a route longer than a session can continue in the next one. A resumed route has not been run yet.
@@ -154,8 +154,9 @@ without them each takes two cells.
 Run r08: synthesis without those cells
 --------------------------------------
 
-Run r08 is the flow of this record's commit on the RTL of commit 18266de, stages on 12 threads. Synthesis
-(the same script, with the longer list):
+Run r08 is the flow of commit be18036 with the longer list of ``flow/dont_use.txt`` (commit 8286c28 without its
+area script), on the RTL of commit 18266de, stages on 12 threads and routing on 14. Synthesis (the same script,
+with the longer list):
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,120 @@ starting utilization:
      - 108,446
      - 13,491 um²
      - 12.1%
+
+Both rows without the area script keep the delay script's buffers; the area script's netlist has about the
+same cell count as run r08's and the cell area of run r06's. It was taken through placement as run r09
+(``FLOW_TRIAL=v2``, stages on 3 threads beside run r08's global route):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Placement (``place.summary``, ``check_floorplan.py``)
+     - run r06
+     - run r08
+     - run r09
+   * - cells
+     - 104,738
+     - 111,701
+     - 111,298
+   * - cell area, utilization
+     - 14,883 um², 44%
+     - 15,802 um², 47%
+     - 14,953 um², 45%
+   * - starting utilization: core, ``u_main``, ``u_checker``
+     - 42.7% (core)
+     - 45.4%, 47.4%, 47.5% (fails)
+     - 42.8%, 44.3%, 44.4% (passes, 36 of 36)
+   * - setup after repair (ideal clocks)
+     - +32.2 ps
+     - +34.2 ps
+     - +28.9 ps
+   * - SLVT cells
+     - 14.8%
+     - 12.5%
+     - 11.9%
+
+The flow now maps with the area script (``flow/config.mk``), so that the barred list holds the specification's
+starting utilization; run r09's clock tree, global route and route have not been run. CI's clean-clone run of
+commit aa5110b synthesized the same 108,446 cells and passed (below).
+
+Run r08's clock tree, global route and first routing pass
+---------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - run r06
+     - run r08
+   * - clock tree: trim buffers, hold buffers
+     - 1,773, 4,845
+     - 1,890, 4,626
+   * - clock tree: SS setup, SS and FF hold
+     - -9.3, -0.7 and +7.3 ps
+     - -14.8, -14.0 and +6.2 ps
+   * - global route: overflow, wire length
+     - 0, 1,348,055 um
+     - 0, 1,358,527 um
+   * - global route: M2, M3 usage
+     - 58.1%, 56.4%
+     - 60.1%, 58.8%
+   * - after global-route repair: SS setup, SS and FF hold
+     - +9.4, +4.7 and +6.0 ps
+     - +20.2, +6.9 and +7.1 ps
+   * - router's first pass: violations
+     - 54,857
+     - 33,696 (-39%)
+   * - of them M2 end-of-line keep-outs, M2 end-of-line spacing, M2 shorts
+     - 22,107, 3,946, 3,004
+     - 7,995, 1,329, 1,720
+   * - first pass: CPU time, elapsed
+     - 10 h 42 min, 50 min 53 s
+     - 10 h 33 min, 57 min 19 s (CI's clean-clone run shared the machine for its first 29 minutes)
+
+(``runs/reports/r08_grt_summary.txt`` holds the global route's lines.) The router's lines after run r08's first
+pass::
+
+    [INFO DRT-0199]   Number of violations = 33696.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    503      0    454      0     73      0     47      0
+    EOL                  0   1329      0    367      0    436      0     46      0      9      0      0
+    Metal Spacing      163    614      0   2389      0   1024      0    183      0     32      0      3
+    Recheck             19   4792      0   3191      0   1367      0    474      0    148      0     28
+    Short                0   1720     55    616     29   1132     57    340     25    175      7     48
+    eolKeepOut           0   7995      0   1211      0   2320      0    238      0     36      0      0
+    [INFO DRT-0267] cpu time = 10:33:18, elapsed time = 00:57:19, memory = 35356.12 (MB), peak = 38775.72 (MB)
+
+The M2 end-of-line keep-outs fell by almost two thirds, as the cell table predicted, and the first pass's count
+by 39%. The first pass's CPU time did not fall: that pass routes every net whatever the markers. What the lower
+count should shorten is the two full rip-up passes after it, which rip up only regions that hold a marker, and
+the repair passes; with 33,696 markers over about 2,200 regions most regions still hold one. Run r08's second
+pass was running when this record was written; its figure is not in it.
+
+The same window (x 60 to 90 um, y 50 to 80 um of ``u_main``) cut from run r08's global-route database and routed
+alone (one thread, as above) left 528 violations after the first pass against 915, with 198 M2 end-of-line
+keep-outs against 459. In it, ``scripts/marker_cells.py`` puts 53% of the markers on M1 and M2 over cells on
+AO21x1 (938 cells, 0.19 markers an instance, mostly end-of-line keep-outs), whose A2 and B inputs are single
+fingers beside each other; the next cells carry 0.15 or less. The committed flow's netlist holds 26,361 AO21x1
+(run r09's synthesis), so AO21x1 is the next cell to judge, with a synthesis that keeps the starting
+utilization.
+
+Continuous integration
+----------------------
+
+A clean clone of commit aa5110b (the barred list and the area script) passed ``.ci/run`` with an empty HOME in
+27 minutes 53 seconds (``make ci`` 1,672 s) while run r08's router ran its first pass on 14 threads beside it: bench,
+coverage and mutants (the same single survivor as before) and the final revision's bench by ``signoff``, the flow through scan
+stitching, ``signoff --early`` on the stitched database (5 passed), the floorplan check (36 of 36, 42.8% at the
+start), Vt mix (12.11% SLVT) and cell count (108,446).
+
+Open after this record
+----------------------
+
+- Run r08's later passes, and the committed flow's (run r09's) clock tree, global route and route, are not
+  measured. The next run is run r09 through routing, resumed from its last pass database if it outlasts a
+  session.
+- ``ROUTE_RESUME`` has not been run.
+- AO21x1 now carries most of the first pass's markers over cells in the window above.

@@ -10,7 +10,11 @@ threads) is in record 06 too. Run r06 ran the flow scripts of commit 0eb3b4b on 
 threads and routing on 14, with the router again stopped after its first pass (record 07). Record 08 holds the
 uncapped route of run r06's global-route database, stopped in its third pass, and the split ECO round on its
 capped route, timed on the ECO's own extraction before its reroute. Run r07 is a trial of the same netlist with
-synthesis's buffers removed before placement, on one thread through the clock tree.
+synthesis's buffers removed before placement, on one thread through the clock tree. Record 09 repeats run r06's
+first two routing passes with a database after each, and holds run r08 (the flow of commit be18036 with the
+barred cells of commit 8286c28 and the delay script, RTL of commit 18266de, stages on 12 threads, routing on 14;
+its route was still running when the record was written) and run r09 (the flow of commit 8286c28, with the area
+script, placement on 3 threads).
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -34,4 +38,10 @@ r06 18266de ECO, unrouted  +1.2     0.0      +5.1  n/a      n/a    n/a          
 r07 18266de placement      +32.0    0.0      n/a   n/a      n/a    15,287 placed ``08_full_route_and_eco.rst``
 r07 18266de clock tree     -42.4    -389.8   0.0   n/a      n/a    n/a           ``08_full_route_and_eco.rst``
 r07 18266de global route   n/a      n/a      n/a   n/a      n/a    n/a           stopped, ``08_full_route_and_eco.rst``
+r06 18266de routed, 2 pass n/a      n/a      n/a   0        14,682 n/a           repeat, ``09_pin_access_cells.rst``
+r08 18266de placement      +34.2    0.0      n/a   n/a      n/a    15,802 placed ``09_pin_access_cells.rst``
+r08 18266de clock tree     -14.8    -20.8    +6.2  n/a      n/a    n/a           ``09_pin_access_cells.rst``
+r08 18266de global route   +20.2    0.0      +7.1  0        n/a    n/a           ``09_pin_access_cells.rst``
+r08 18266de routed, 1 pass n/a      n/a      n/a   0        33,696 n/a           ``09_pin_access_cells.rst``
+r09 18266de placement      +28.9    0.0      n/a   n/a      n/a    14,953 placed ``09_pin_access_cells.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

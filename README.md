@@ -24,18 +24,24 @@ Neither revision is signed off.
 
 The base revision's RTL is frozen at commit ba1d076 with one later change, `NUM_CHECKPOINTS` = 24 (commit 18266de,
 from the review of the first full pass). The outline is the die 263.52 x 131.76 um (2:1) around the core
-259.2 x 129.6 um. Run r06 (flow of commit 0eb3b4b) rebuilt it from synthesis and took it through every stage to a
-GDS, with the detailed router stopped after its first pass: an uncapped route needs about 49 minutes for that pass
-and 92 for the next, on 14 threads, which does not fit in a run with the other stages
-(`runs/07_third_layout_run.rst`). The whole `signoff` run on that database is SIGNOFF FAIL; the misses are
-routing, lvs, drc, slack and electrical, each in `signoff/pending` with its figure. The rtl, parasitics, power and
-IR checks now pass, and the clock tree meets its skew targets and the SRAM lead. An uncapped route of the same
-database took 58 and 92 minutes for its first two passes and left 14,682 violations after the second, and its
-third pass was lowering the count by about 1,000 an hour when it was stopped; the ECO round, now a shift-mode and
-a functional session, repaired setup and hold in both modes on that database's capped route before its reroute
-(`runs/08_full_route_and_eco.rst`). The router's markers rise with the signal-pin density, which the cell count sets
-in the frozen core. Taking synthesis's buffers out before placement cut the placed wire length by 18% but packed
-repair's buffers at their loads, and global routing did not converge; it is not in the flow (same record).
+259.2 x 129.6 um. Run r06 (flow of commit 0eb3b4b) took it through every stage to a GDS with the detailed router
+stopped after its first pass, and the whole `signoff` run on that database is SIGNOFF FAIL; the misses are
+routing, lvs, drc, slack and electrical, each in `signoff/pending` with its figure (`runs/07_third_layout_run.rst`).
+The rtl, parasitics, power and IR checks pass, and the clock tree meets its skew targets and the SRAM lead.
+
+Routing is what stands between the base and sign-off. Its first pass takes about 50 minutes on 14 threads and its
+second about 80, and earlier routes were stopped there (`runs/08_full_route_and_eco.rst`). Record 09
+(`runs/09_pin_access_cells.rst`) finds why: the router's passes 0 to 2 reroute every region that holds a marker,
+and two thirds of the first pass's markers on M1 and M2 sit on a few AND-OR and OR-AND cells whose inputs are
+single M1 fingers on neighbouring tracks (AO221x1 carries 1.43 markers an instance, most cells under 0.1), while
+spreading the same cells to two thirds of their density did not lower the count. The flow now bars those cells
+(`flow/dont_use.txt`) and maps with the area script, which keeps the starting utilization at 42.8%. Run r08 (the
+barred cells with the delay script) cut the first pass's violations from 54,857 to 33,696 and its M2 end-of-line
+keep-outs from 22,107 to 7,995; its route had not finished when this was written, and the flow as committed
+(run r09) has been run through placement only. The router now writes its database after each pass, and a route
+can continue from one in a later session (`ROUTE_RESUME`, not yet run). The ECO round, now a shift-mode and a
+functional session, repaired setup and hold in both modes on run r06's capped route before its reroute (record
+08).
 
 The final revision's RTL, bench and sign-off configuration exist, its bench, coverage and mutants pass in
 `signoff` on the patched RTL, and it synthesizes and places in the base's floorplan. Its routing, views and
@@ -55,7 +61,7 @@ every timing figure that involves a macro is an estimate.
 | clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew 80.1 ps in `u_main`, 68.7 ps in `u_checker`, 94.7 ps over the block (pass); insertion 517.6 ps (misses); SRAM lead at least 66.8 ps at FF (pass) (r06, `scripts/clock_tree.py` with the views' SPEF) | not run |
 | port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc 21 of 21, constrained 19 of 19, clocks 16 of 16 (r06) | not run |
 | modes | func and shift, full scan, clock gating | 9,253 scan flops in 8 chains, 351 clock gates; scan shift through all 8 chains and the four-state reset run pass on the routed netlist (r06) | 9,805 flops (synthesis) |
-| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.7% at the start, 47.4% routed (r06, `check_floorplan.py`) | same die, core, pins and macro places as the base; 45.7% at the start of placement |
+| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.7% at the start, 47.4% routed (r06, `check_floorplan.py`); 42.8% at the start with the committed flow (r09) | same die, core, pins and macro places as the base; 45.7% at the start of placement |
 | separation | copies at least 5 um apart | fences 7.99 um apart, every cell inside its fence (r06, 41 of 41 floorplan checks) | not run |
 | pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r06) | same ports (RTL) |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r06) | not run |
@@ -67,7 +73,7 @@ every timing figure that involves a macro is an estimate.
 | verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; 29 of 30 mutants (r06 `signoff`) | 16 of 16 bench items; lines 99.76%, branches 99.02%; 29 of 30 mutants, 20 of 20 control mutants |
 | mispredict restore | within 5 cycles | `restore_cycles` 4 | `restore_cycles` 4 |
 | divergence recovery | within 38 cycles | `recovery_cycles` 30 | `recovery_cycles` 30 |
-| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 102,509 synthesized, 114,514 routed, 1,773 of them clock-trim buffers (r06) | 110,443 synthesized (+7.7%) |
+| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 102,509 synthesized, 114,514 routed, 1,773 of them clock-trim buffers (r06); 108,446 synthesized with the barred cells and the area script (r09, CI) | 110,443 synthesized (+7.7%) |
 
 The planned 48,000 cells were the plan's first estimate; the synthesized design has about twice the cells at the
 same flop count, because ASAP7 has no wide multiplexer cell (specification, section Outline). `signoff`'s size
@@ -104,9 +110,9 @@ Detailed routing runs on 14 threads (`ROUTE_THREADS`), every other stage on 12 (
 pinned, because a run repeats exactly only at the same count. `ROUTE_END_ITER=N` stops the router after N
 repair passes and `ECO_REPAIR=0` skips the ECO round, for a first look at a routed database; both are part of the
 stages' stamps. The router writes its database after each pass that leaves violations
-(`build/flow/route_passes/drt_iterN.odb`), and `make route ROUTE_RESUME=N` continues an unfinished route from the
-database of pass N, in a later session: the router keeps the wires it finds and repairs from the markers it
-finds, with its pass count starting again at 0. `.ci/run` installs what CI needs and runs `make ci`.
+(`build/flow/route_passes/drt_iterN.odb`), and `make route ROUTE_RESUME=N` starts the router again from the
+database of pass N, for a route longer than a session; its pass count starts again at 0, and its first three
+passes run in the router's incremental mode. A resumed route has not been run yet. `.ci/run` installs what CI needs and runs `make ci`.
 
 The project's own checks cover what `signoff` does not: `scripts/check_floorplan.py` (utilization, fences,
 keep-outs, pin side and order, macro orientation, the 2:1 die, scan, routing layers, and with `--base` the
@@ -115,20 +121,23 @@ level and block, SRAM clock lead), `scripts/vt_mix.py`, `scripts/cell_count.py`,
 four-state Icarus run of the netlist in which no control output is unknown after reset, and a scan shift through
 every chain). `scripts/prove_checks_fail.sh` shows each of them failing on a damaged input.
 `scripts/layout_picture.py` draws the layout picture, `scripts/route_markers.py` bins the router's markers by
-type, layer and place for the run records, and `scripts/marker_density.py` relates them to cell and signal-pin
-density.
+type, layer and place for the run records, `scripts/marker_density.py` relates them to cell and signal-pin
+density, and `scripts/marker_cells.py` to the cells under them. `scripts/crop_window.tcl` and
+`scripts/route_window.tcl` cut a window out of a global-route database and route it alone, for quick router
+trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and repair may not use.
 
 ## Known weaknesses
 
-- Routing is the base's largest open item. The router's first pass takes 49 minutes on 14 threads and leaves
-  54,857 violations (run r06; 53,379 in run r05), 40% of them M2 end-of-line keep-outs; uncapped, its second pass
-  took 92 minutes and left 14,682, and its third was lowering that by about 1,000 an hour (record 08), so a route
-  to zero does not fit in one run with the other stages. One site of padding on each side
-  of every cell did not lower the count. The markers rise with the signal-pin density (38.6 per 5 um bin at 14
-  or more pins per um², 2.1 below 6; record 08), which the cell count sets in the frozen core, and gather most in
-  the pin channels between the checkpoint macro columns and in the gap between the two macro rows, where two macros' pin edges (200 signal pins) face each 12 um
-  channel in each row; the layout picture shows those channels as the densest cells of each fence
-  (record 07).
+- Routing is the base's largest open item. No route of the base has reached zero violations. Run r06's first
+  two passes took 51 and 79 minutes on 14 threads and left 54,857 and 14,682 violations; run r08, with the cells
+  that carried most markers barred, left 33,696 after its first pass (record 09), and its later passes have not
+  been measured. The remaining first-pass markers sit mostly on M2 to M4 (end-of-line keep-outs, spacing and
+  rechecks); the scan flops carry 0.21 markers an instance and cannot be barred. A route longer than a session
+  has to continue from its last pass database in the next (`ROUTE_RESUME`), which has not been run, so a clean
+  checkout's `make signoff` does not yet fit in one session.
+- Barring the cells costs cell count: the committed flow's netlist has 108,446 cells against 102,509, and its
+  area script has not been timed past placement (+28.9 ps there, run r09). With the delay script the same list
+  starts placement at 45.4% of the core, over the specification's 43%.
 - The ECO round has not finished a reroute yet. On the capped route its detailed route met DRT-1231 (a pin without
   an access point) on two flops that it had not changed; the stage now destroys such a net's wires and routes
   again, up to three times, which has run only against a stand-in for the router (record 08).
