@@ -328,7 +328,9 @@ The M2 end-of-line keep-outs fell by almost two thirds, as the cell table predic
 by 39%. The first pass's CPU time did not fall: that pass routes every net whatever the markers. What the lower
 count should shorten is the two full rip-up passes after it, which rip up only regions that hold a marker, and
 the repair passes; with 33,696 markers over about 2,200 regions most regions still hold one. Run r08's second
-pass was running when this record was written; its figure is not in it.
+pass was running when this record was written: after its first batch of regions (30%) it stood at 24,980
+violations after 21 min 12 s, where run r06's stood at 43,361 after 23 min 11 s; its final figure is not in
+this record.
 
 The same window (x 60 to 90 um, y 50 to 80 um of ``u_main``) cut from run r08's global-route database and routed
 alone (one thread, as above) left 528 violations after the first pass against 915, with 198 M2 end-of-line
@@ -336,7 +338,10 @@ keep-outs against 459. In it, ``scripts/marker_cells.py`` puts 53% of the marker
 AO21x1 (938 cells, 0.19 markers an instance, mostly end-of-line keep-outs), whose A2 and B inputs are single
 fingers beside each other; the next cells carry 0.15 or less. The committed flow's netlist holds 26,361 AO21x1
 (run r09's synthesis), so AO21x1 is the next cell to judge, with a synthesis that keeps the starting
-utilization.
+utilization. A synthesis that bars AO21 as well (area script, a trial build, not in the flow) gives 109,822
+cells and 14,122 um², with OA21x2 (0.06 markers an instance in run r06) taking most of AO21's place, and starts
+at 44.7% of the core and 46.3% and 46.6% of the fences: over the check's 44% and 46%. Placed on two threads,
+it has 15,614 um² (46%) and +35.8 ps of setup after repair.
 
 Continuous integration
 ----------------------

@@ -44,7 +44,8 @@ functional session, repaired setup and hold in both modes on run r06's capped ro
 08).
 
 The final revision's RTL, bench and sign-off configuration exist, its bench, coverage and mutants pass in
-`signoff` on the patched RTL, and it synthesizes and places in the base's floorplan. Its routing, views and
+`signoff` on the patched RTL, and it synthesized and placed in the base's floorplan with the flow before the cell
+list of record 09; with that list and the area script it has not been synthesized. Its routing, views and
 sign-off have not been run, since its layout starts from the base's closing database.
 
 ## Targets and results
@@ -132,7 +133,9 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   two passes took 51 and 79 minutes on 14 threads and left 54,857 and 14,682 violations; run r08, with the cells
   that carried most markers barred, left 33,696 after its first pass (record 09), and its later passes have not
   been measured. The remaining first-pass markers sit mostly on M2 to M4 (end-of-line keep-outs, spacing and
-  rechecks); the scan flops carry 0.21 markers an instance and cannot be barred. A route longer than a session
+  rechecks); in a window of run r08 AO21x1 carries half of those over cells (0.19 an instance), but barring it
+  too starts placement at 44.7% of the core, over the specification's 43%; the scan flops carry 0.21 markers an
+  instance and cannot be barred. A route longer than a session
   has to continue from its last pass database in the next (`ROUTE_RESUME`), which has not been run, so a clean
   checkout's `make signoff` does not yet fit in one session.
 - Barring the cells costs cell count: the committed flow's netlist has 108,446 cells against 102,509, and its
