@@ -329,8 +329,9 @@ by 39%. The first pass's CPU time did not fall: that pass routes every net whate
 count should shorten is the two full rip-up passes after it, which rip up only regions that hold a marker, and
 the repair passes; with 33,696 markers over about 2,200 regions most regions still hold one. Run r08's second
 pass was running when this record was written: after its first batch of regions (30%) it stood at 24,980
-violations after 21 min 12 s, where run r06's stood at 43,361 after 23 min 11 s; its final figure is not in
-this record.
+violations after 21 min 12 s, and after its second (60%) at 18,066 after 47 min 32 s, where run r06's stood at
+43,361 after 23 min 11 s and 33,462 after 48 min 1 s. The pass takes as long, with about half the violations;
+its final figure is not in this record.
 
 The same window (x 60 to 90 um, y 50 to 80 um of ``u_main``) cut from run r08's global-route database and routed
 alone (one thread, as above) left 528 violations after the first pass against 915, with 198 M2 end-of-line
