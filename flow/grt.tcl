@@ -11,7 +11,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # flat 0.25 it carried half the demand and most of the detailed router's violations in run r04.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4-M7 0.20
+# M5 to M7 at 0.10: over the macros M6 is the only horizontal layer, and at 0.20 the global router overflowed there
+# (record 10), while run r08's route used 39%, 28% and 15% of these layers' derated tracks.
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.10
 
 # Route globally, and stop on overflow with the congestion report
 proc route_globally {name} {
