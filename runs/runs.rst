@@ -14,7 +14,9 @@ synthesis's buffers removed before placement, on one thread through the clock tr
 first two routing passes with a database after each, and holds run r08 (the flow of commit be18036 with the
 barred cells of commit 8286c28 and the delay script, RTL of commit 18266de, stages on 12 threads, routing on 14;
 its route was still running when the record was written) and run r09 (the flow of commit 8286c28, with the area
-script, placement on 3 threads).
+script, placement on 3 threads). Record 10 takes run r09 (flow of commit e4fdcee, stages on 12 threads) to its
+global route, which was stopped before repair, and holds run r10 (flow of commit 6932353, routability-driven
+placement and lighter upper-layer derating, stages on 12 threads, routing on 14).
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -44,4 +46,9 @@ r08 18266de clock tree     -14.8    -20.8    +6.2  n/a      n/a    n/a          
 r08 18266de global route   +20.2    0.0      +7.1  0        n/a    n/a           ``09_pin_access_cells.rst``
 r08 18266de routed, 1 pass n/a      n/a      n/a   0        33,696 n/a           ``09_pin_access_cells.rst``
 r09 18266de placement      +28.9    0.0      n/a   n/a      n/a    14,953 placed ``09_pin_access_cells.rst``
+r09 18266de clock tree     -19.5    -65.9    +6.3  n/a      n/a    n/a           ``10_macro_row_congestion.rst``
+r09 18266de global route   -715.8   -120,825 -176  0        n/a    n/a           stopped before repair, ``10_macro_row_congestion.rst``
+r10 18266de placement      +33.6    0.0      n/a   n/a      n/a    15,013 placed ``10_macro_row_congestion.rst``
+r10 18266de clock tree     -23.6    -37.8    +5.2  n/a      n/a    n/a           ``10_macro_row_congestion.rst``
+r10 18266de global route   +16.5    0.0      +2.9  0        n/a    n/a           ``10_macro_row_congestion.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
