@@ -147,11 +147,19 @@ $(BUILD)/eco_shift.hash: $(BUILD)/route.odb FORCE
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.hash
 	$(OPENROAD) -log $(LOGS)/eco_shift.log flow/eco_shift.tcl > /dev/null || (tail -20 $(LOGS)/eco_shift.log; exit 1)
 
-$(BUILD)/eco.hash: $(BUILD)/eco_shift.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(BACK_COMMON),passes $(ROUTE_END_ITER) repair $(ECO_REPAIR) threads $(ROUTE_THREADS))
+$(BUILD)/eco_repaired.hash: $(BUILD)/eco_shift.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(BACK_COMMON),repair $(ECO_REPAIR))
+
+$(BUILD)/eco_repaired.odb: $(BUILD)/eco_repaired.hash
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(LOGS)/eco.log; exit 1)
+
+# The ECO's detailed route, in a session without timing data (flow/eco_route.tcl gives the memory figures)
+export ECO_ROUTE_THREADS ?= 10
+$(BUILD)/eco.hash: $(BUILD)/eco_repaired.odb FORCE
+	$(call stamp,$< flow/eco_route.tcl,passes $(ROUTE_END_ITER) repair $(ECO_REPAIR) threads $(ECO_ROUTE_THREADS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
-	ECO_LOG=$(LOGS)/eco.log stdbuf -oL $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	ECO_LOG=$(LOGS)/eco_route.log stdbuf -oL $(OPENROAD) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 || (tail -20 $(LOGS)/eco_route.log; exit 1)
 
 eco: $(BUILD)/eco.odb
 

@@ -1,7 +1,8 @@
 # Post-route timing repair, the functional session of the ECO on the routed database
 #
 # It starts from the shift session's database (flow/eco_shift.tcl), repairs slew, setup and hold in the functional
-# mode, then legalizes and reroutes every cell that either session added or changed.
+# mode, then legalizes every cell that either session added or changed, destroys the wires of their nets and global
+# routes them again. flow/eco_route.tcl routes them in detail.
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
@@ -12,7 +13,7 @@ set block [ord::get_db_block]
 # rerouting would take another full pass
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
   puts "eco: ECO_REPAIR is 0, the routed database is passed on unchanged"
-  save_stage eco
+  save_stage eco_repaired
   exit
 }
 
@@ -126,53 +127,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $rerouted] nets to reroute"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
-set passes [expr {[info exists ::env(ROUTE_END_ITER)] ? [list -droute_end_iter $::env(ROUTE_END_ITER)] : {}}]
-set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
-# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch, once the
-# wires around it have changed. Destroy that net's wires too and route again, up to three times; anything else
-# stops the stage.
-set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : ""}]
-for {set attempt 1} {1} {incr attempt} {
-  puts "eco: detailed route, attempt $attempt"
-  if {![catch {detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1 {*}$passes} message]} {
-    break
-  }
-  if {$attempt == 3 || ![string match *DRT-1231* $message] || $log_file eq ""} {
-    error "eco: detailed route failed: $message"
-  }
-  flush stdout
-  set handle [open $log_file]
-  set text [read $handle]
-  close $handle
-  set text [string range $text [string last "eco: detailed route, attempt $attempt" $text] end]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} {
-    error "eco: DRT-1231 without a pin that can be read in $log_file"
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 on $pin, which has no net"
-    }
-    set net [$iterm getNet]
-    puts "eco: DRT-1231 on $pin, rerouting [$net getName] too"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 12}]
 
-# Save the repaired database for finishing
-check_antennas -report_file [file join $report_dir eco_antennas.rpt]
-save_stage eco
-
-# Report the repaired timing on fresh parasitics
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set spef [file join $build_dir eco.spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_corners eco
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+# Save the repaired database with its new guides. The detailed route runs in a session of its own
+# (flow/eco_route.tcl): in this one the timing data and parasitics of both corners stay loaded, and with them the
+# router on a routed database of this size went over the machine's 47 GB and was killed (run r11).
+save_stage eco_repaired

@@ -47,17 +47,19 @@ foreach scene {slow fast} {
   puts [format "finish: macro input hold at %s, worst %.1f ps at %s, %d pins" $scene {*}$worst [llength $macro_inputs]]
 }
 
-# Count the router's violations
-set violations 0
-set drc_report [file join $report_dir route_drc.rpt]
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} { incr violations }
+# Count the router's violations after the main route and after the ECO's route
+foreach name {route_drc.rpt eco_drc.rpt} {
+  set drc_report [file join $report_dir $name]
+  if {[file exists $drc_report]} {
+    set violations 0
+    set handle [open $drc_report]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "*violation type:*" [string trim $line]]} { incr violations }
+    }
+    close $handle
+    puts "finish: $violations router violations in $drc_report"
+  } else {
+    puts "finish: no router report at $drc_report"
   }
-  close $handle
-  puts "finish: $violations router violations in $drc_report"
-} else {
-  puts "finish: no router report at $drc_report"
 }
 report_design_area
