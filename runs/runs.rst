@@ -16,7 +16,10 @@ barred cells of commit 8286c28 and the delay script, RTL of commit 18266de, stag
 its route was still running when the record was written) and run r09 (the flow of commit 8286c28, with the area
 script, placement on 3 threads). Record 10 takes run r09 (flow of commit e4fdcee, stages on 12 threads) to its
 global route, which was stopped before repair, and holds run r10 (flow of commit 6932353, routability-driven
-placement and lighter upper-layer derating, stages on 12 threads, routing on 14).
+placement and lighter upper-layer derating, stages on 12 threads, routing on 14), whose route was stopped by a
+machine restart. Record 11 holds run r11, the same flow from an empty build folder, routed to zero violations; its
+ECO round did not finish, and its routed figures are the finishing stage's with the ECO round skipped
+(``ECO_REPAIR=0``).
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -51,4 +54,8 @@ r09 18266de global route   -715.8   -120,825 -176  0        n/a    n/a          
 r10 18266de placement      +33.6    0.0      n/a   n/a      n/a    15,013 placed ``10_macro_row_congestion.rst``
 r10 18266de clock tree     -23.6    -37.8    +5.2  n/a      n/a    n/a           ``10_macro_row_congestion.rst``
 r10 18266de global route   +16.5    0.0      +2.9  0        n/a    n/a           ``10_macro_row_congestion.rst``
+r11 18266de placement      +33.6    0.0      n/a   n/a      n/a    15,013 placed ``11_first_full_route.rst``
+r11 18266de clock tree     -23.6    -37.8    +5.2  n/a      n/a    n/a           ``11_first_full_route.rst``
+r11 18266de global route   +16.5    0.0      +2.9  0        n/a    n/a           ``11_first_full_route.rst``
+r11 18266de routed, 7 pass -37.5    -416.5   -11.0 0        0      16,101 final  no ECO, ``11_first_full_route.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
