@@ -209,7 +209,10 @@ limits. Three findings changed the flow's inputs before the next layout run.
 Finding B4 (every SRAM clock at least 60 ps early at FF) is now measured by ``scripts/clock_tree.py`` against the
 flops' mean arrival, each pin taken midway between its early and late arrival. On the routed database of run r05,
 8 of 28 macro clock pins lead by less than 60 ps (least 47.8 ps), while every macro input holds at FF by at
-least 18.9 ps. It stays open in ``signoff/pending`` with the clock tree's skew.
+least 18.9 ps. It stays open in ``signoff/pending`` with the clock tree's skew. On run r06's capped route the least
+lead was 66.8 ps (pass); on run r11's clean route, with the ECO round skipped, it is 59.4 ps on 3 of 28 pins, all in
+``u_checker`` (misses by 0.6 ps; open in ``signoff/pending``), while the finishing stage reads every macro input
+holding at FF by at least 33.2 ps (``runs/11_first_full_route.rst``).
 
 Review of the final revision
 ============================
