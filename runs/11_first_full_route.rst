@@ -187,9 +187,13 @@ The project's own checks on the same database (each command as ``make signoff`` 
 - ``scripts/gate_sim.sh reset``: fails. After the resets are released at core cycle 79, ``fault_uncorrectable`` is
   unknown from cycle 84 and ``decode_ready`` and ``flush_req`` from cycle 95, and ``decode_ready`` never rises (892
   checks passed, 1,442 failed). Run r06's routed netlist passed the same check (record 07); ``signoff``'s own gate-level
-  simulation passes 22 of 22 on this netlist. The cause was not found in this session: whether it is a real
-  uninitialized state in this netlist or the four-state models' pessimism on the cells that the area script and
-  the barred list now choose is open;
+  simulation passes 22 of 22 on this netlist. A dump of the netlist's nets in the same run (a copy of the bench with
+  ``$dumpvars``, not committed) shows the first unknowns 2.4 ns after ``core_rst_n`` rises, at once in both
+  copies, on the next state of ``u_fp_freelist``'s ``mapped`` flops (for example ``u_main``'s ``mapped[27]``,
+  whose flop was reset to a known value): one input of its AOI21 comes from logic that is still unknown; later
+  the enable of the clock gate of those flops becomes unknown, and the unknowns spread. Whether that logic holds
+  a state that no reset reaches or the four-state models are pessimistic on the cells that the area script and
+  the barred list now choose was not found in this session;
 - ``scripts/prove_checks_fail.sh`` was not run on this database.
 
 The ``make signoff`` target itself was not run: it would have started the ECO round again (see the README).

@@ -152,6 +152,11 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 - A clean checkout's `make signoff` runs the ECO round and so stops with it; the sign-off figures of record 11
   come from `ECO_REPAIR=0`. `ECO_REPAIR` is part of the ECO stages' stamps, so it has to be given to every later
   `make` of the same build (`make views` without it starts the ECO round again).
+- The four-state reset run of run r11's netlist (`scripts/gate_sim.sh reset`) fails: 2.4 ns after `core_rst_n`
+  rises, the next state of `u_fp_freelist`'s `mapped` flops turns unknown in both copies, the enable of their
+  clock gate follows, and `decode_ready` never rises. Run r06's netlist passed, and `signoff`'s gate-level
+  simulation passes on this one; whether a state that no reset reaches or the models' pessimism is the cause is
+  open (record 11).
 - Barring the cells costs cell count: the committed flow's netlist has 108,446 cells against 102,509. With the
   delay script the same list starts placement at 45.4% of the core, over the specification's 43%, so the flow
   maps with the area script.
