@@ -205,7 +205,9 @@ A clean clone of commit 6932353 (routability-driven placement) passed ``.ci/run`
 15 s (``make ci`` 796 s), beside run r11's synthesis, placement and clock tree: lock, design, bench (15 of 15),
 coverage and mutants (one survivor, the one the README lists) of the base; lock, design and bench (16 of 16) of
 the final revision; the flow through scan stitching, ``signoff --early``, and the floorplan, Vt and cell-count
-checks.
+checks. A clean clone of commit f7f6f43 (the ECO split) passed in 17 min 51 s with ``FLOW_THREADS=4`` beside the
+sign-off run, and one of commit 442d339 (this record's flow and pending rows) in 14 min 13 s (``make ci`` 853 s)
+on its own.
 
 Open after this record
 ----------------------
