@@ -9,6 +9,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] estimates.tcl]
 source [file join [file dirname [info script]] clock_cells.tcl]
+source [file join [file dirname [info script]] strip_padding.tcl]
 set ::clock_tree_built 1
 load_corners_stage grt
 calibrate_signal_rc
@@ -50,6 +51,8 @@ foreach inst $clock_cells {
 }
 odb::dbDatabase_destroy $cts_db
 puts "grt_repair: [llength $clock_cells] clock cells held, $restored of them put back at their clock-tree places"
+# Spread the south strip's cells (flow/strip_padding.tcl)
+pad_south_strip
 legalize_in_fences -max_displacement {2000 400}
 route_changes grt_clock
 estimate_parasitics -global_routing
@@ -57,20 +60,34 @@ report_corners grt_repair_start
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
-# Repair slew and capacitance with the scan controls free, then setup and hold
-unset_case_analysis [get_ports {scan_en scan_mode}]
-estimate_parasitics -global_routing
-repair_design -slew_margin $::grt_slew_margin -cap_margin $::grt_slew_margin
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $::grt_hold_margin
+# Repair slew and capacitance with the scan controls free, then setup and hold. The global router's incremental mode
+# is on before the repair, so that it follows every net that the repair changes and the repair times its new nets on
+# their global routes. Run r12 started it only after the repair, and the repair's +15.0 ps became -20.5 ps once
+# legalized and routed (record 12); with the square padded it became -46.5 ps (record 13).
+proc repair_round {name} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::grt_slew_margin -cap_margin $::grt_slew_margin
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $::grt_hold_margin
 
-# Legalize and route the changes again
-global_route -start_incremental
-legalize_in_fences -max_displacement {2000 400}
-route_changes grt_repair
-estimate_parasitics -global_routing
-report_corners grt_repair_routed
+  # Legalize and route the changes, with the south strip's new cells padded too
+  pad_south_strip
+  legalize_in_fences -max_displacement {2000 400}
+  route_changes $name
+  estimate_parasitics -global_routing
+  report_corners $name
+}
+repair_round grt_repair_routed
+
+# A further round while setup still misses on the routed changes
+set slow_scene [sta::find_scene slow]
+if {[sta::worst_slack_scene $slow_scene max] < 0} {
+  repair_round grt_repair_further
+}
 
 # Repair antennas on the new routes
 repair_antennas -iterations 5
