@@ -214,7 +214,10 @@ lead was 66.8 ps (pass); on run r11's clean route, with the ECO round skipped, i
 ``u_checker`` (misses by 0.6 ps; open in ``signoff/pending``), while the finishing stage reads every macro input
 holding at FF by at least 33.2 ps (``runs/11_first_full_route.rst``). On run r12's route, stopped after the router's
 pass 10, it is 59.5 ps on 2 of 28 pins, ``u_checker``'s checkpoint macros 2 and 1 (misses by 0.5 ps), and every
-macro input holds at FF by at least 42.9 ps (``runs/12_repair_before_route.rst``).
+macro input holds at FF by at least 42.9 ps (``runs/12_repair_before_route.rst``). On run r13's route, stopped during the
+router's pass 23, the least lead is 61.7 ps at FF (pass), every macro input holds at FF by at least 45.9 ps in the
+finishing stage, and the pending row is removed (``runs/13_south_strip_square.rst``). Like the timing figures, this
+holds for a route that is not finished.
 
 Review of the final revision
 ============================

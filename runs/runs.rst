@@ -22,7 +22,9 @@ ECO round did not finish, and its routed figures are the finishing stage's with 
 (``ECO_REPAIR=0``). Record 12 holds run r12, the flow of commit 243182a from run r11's clock-tree database, with
 two repair rounds at global route on estimates calibrated against run r11's extraction, shift-mode hold repair
 before the route, and an ECO of threshold-voltage swaps only; its global-route figures use the calibrated
-estimate.
+estimate. Record 13 holds run r13, the flow of commit f6ede42 from the same clock-tree
+database, with the south strip's densest square padded and a further repair round; its route was stopped during
+pass 23, and its routed figures are ``signoff``'s on the database after pass 22.
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -64,4 +66,7 @@ r11 18266de routed, 7 pass -37.5    -416.5   -11.0 0        0      16,101 final 
 r12 18266de global route   -87.6    -865.5   +5.7  0        n/a    n/a           first round, ``12_repair_before_route.rst``
 r12 18266de global route   -20.5    -54.2    +11.7 0        n/a    n/a           second round, ``12_repair_before_route.rst``
 r12 18266de route, pass 10 +10.3    0.0      +2.6  0        605    16,259 final  stopped, ECO, ``12_repair_before_route.rst``
+r13 18266de global route   -46.5    -242.9   +1.6  0        n/a    n/a           second round, padded square, ``13_south_strip_square.rst``
+r13 18266de global route   -20.0    -54.5    +1.9  0        n/a    n/a           further round, ``13_south_strip_square.rst``
+r13 18266de route, pass 22 +15.9    0.0      +1.7  0        45     16,268 final  stopped, ECO, ``13_south_strip_square.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

@@ -12,7 +12,7 @@ There are two revisions. The base revision is built from `rtl/`. The final revis
 elimination, as the patches in `eco/` applied to a copy of the base RTL and bench, and keeps the base's outline,
 pins and macro places.
 
-![Base layout of run r12 (route stopped after pass 10, its 605 markers in the south strip below the checker's west edge; `make picture`): main copy blue, checker green, top level orange, macros purple, pins red; darker means denser](doc/images/layout.png)
+![Base layout of run r13 (route stopped during pass 23, its last 45 markers in the south strip between x 160 and 200 um; `make picture`): main copy blue, checker green, top level orange, macros purple, pins red; darker means denser](doc/images/layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the reviews
 are in `doc/design_review.rst`, and the integrator's guide is `doc/integration.rst`. `runs/` holds the run table
@@ -28,14 +28,19 @@ from the review of the first full pass). The outline is the die 263.52 x 131.76 
 slew on it, and its post-route ECO could not reroute within the machine's memory (`runs/11_first_full_route.rst`).
 Run r12 (flow of commit 243182a) repairs before the detailed route instead, on global-route estimates calibrated
 against run r11's extraction, repairs shift-mode hold there too, and keeps the post-route ECO to threshold-voltage
-swaps, which need no new wires (`runs/12_repair_before_route.rst`). Its `signoff` run passes slack in both modes at
-every corner (setup +10.3 ps at SS, hold +2.6 ps at FF, shift hold +2.6 ps at FF) and electrical with no slew miss,
-and IR, power, rtl, equiv and gatesim pass. Its route, though, was stopped after the router's pass 10 with 605
-markers, 564 of them in one 20 um square of the south strip, so routing, lvs, drc and parasitics fail on it (14
-nets are still open), and the timing figures hold for that database only. Of the project's own checks, the
-four-state reset run fails from unknown flops through a reset that a four-state simulator cannot resolve (it passes
-from every flop at 0 and at 1), and the clock tree misses its insertion target and the SRAM clock lead at FF by
-0.5 ps.
+swaps, which need no new wires (`runs/12_repair_before_route.rst`). Run r12's route was stopped after the router's
+pass 10 with 605 markers, 564 of them in one 20 um square of the south strip. Run r13 (flow of commit f6ede42)
+gives the cells in that square a third free site (`flow/strip_padding.tcl`) and runs a further repair round at
+global route (`runs/13_south_strip_square.rst`). Its router reached 381 markers after pass 10 and 45 after pass 22,
+and was stopped during pass 23, 3 h 48 min after its start, to leave time for sign-off in the session; the
+neighbourhood from x 160 to 200 um, y 0 to 22 um, still holds the last markers. Its `signoff` run, on the
+database after pass 22, passes slack in both modes at every corner (setup +15.9 ps at SS, hold +1.7 ps at FF in both modes),
+IR, power, rtl, equiv and gatesim; routing, lvs, drc and parasitics fail on the unfinished route (90 nets are
+still open, so the timing figures hold for that database only), and electrical fails on 12 slew pins at SS
+(worst 342.9 ps against 320 ps). Of the project's own checks, the four-state reset run fails from unknown flops
+through a reset that a four-state simulator cannot resolve (it passes from every flop at 0 and at 1), and the
+clock tree misses its insertion target (505.3 ps against 450 ps); the SRAM clock lead at FF (finding B4) passes on
+run r13 at 61.7 ps.
 
 Routing was what stood between the base and sign-off. Its first pass takes about 50 minutes on 14 threads and its
 second about 80, and earlier routes were stopped there (`runs/08_full_route_and_eco.rst`). Record 09
@@ -59,7 +64,9 @@ finds where run r11's misses came from: the scan enable tree, which the function
 global-route repair therefore never saw, held 2,810 of the 2,935 slew misses; the global-route estimate put too
 little capacitance on long nets (extracted 1.07 to 1.13 times the estimate over 3 fF); and the first repair
 round's legalization shoved 448 clock cells in the south strip. With those fixed, run r12's route meets setup,
-hold and slew, but leaves the south strip's densest square unrouted after ten passes.
+hold and slew, but leaves the south strip's densest square unrouted after ten passes. Record 13 pads that square,
+which brings the router to 45 markers after 22 passes (run r13), but the same neighbourhood holds the last of them,
+so it needs less in it at placement.
 The router writes its database after each pass, and a route resumed from one (`ROUTE_RESUME`)
 steps the router: one incremental pass, then its repair passes, which saved two passes that repair nothing in a
 window trial.
@@ -72,31 +79,32 @@ since its layout starts from the base's closing database.
 
 ## Targets and results
 
-Figures are from run r12 of the base (flow of commit 52d5cf8, RTL of commit 18266de; `signoff run -j 8 --record`
-on the route stopped after pass 10, extracted parasitics, unless marked) and from `signoff run --only
+Figures are from run r13 of the base (flow of commit f6ede42, RTL of commit 18266de; `signoff run -j 8 --record`
+on the router's database after pass 22 of a route stopped during pass 23, extracted parasitics, unless marked) and from `signoff run --only
 bench` (coverage, mutants) on the RTL of each revision. The SRAM timing views are typical-only, so every timing
 figure that involves a macro is an estimate.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.25 ns | +10.3 ps (r12, route stopped after pass 10, 14 nets open; 5 cells swapped to SLVT by the ECO); -37.5 ps on run r11's clean route without an ECO | not run |
-| hold at FF | no violation | +2.6 ps at FF in func and in shift, +19.1 ps at SS (r12, same route) | not run |
-| clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew 54.3 ps in `u_main`, 52.6 ps in `u_checker`, 59.5 ps over the block (pass); insertion 504.7 ps (misses); SRAM lead at least 59.5 ps at FF (misses by 0.5 ps on 2 pins) (r12, `scripts/clock_tree.py` with the views' SPEF) | not run |
-| port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc, constrained and clocks pass (r12) | not run |
-| modes | func and shift, full scan, clock gating | 9,253 scan flops in 8 chains, 351 clock gates; scan shift through all 8 chains passes on the routed netlist (r12); the four-state reset run fails from unknown flops and passes from every flop at 0 and at 1 (r12, record 12) | 9,805 flops (synthesis) |
-| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.8% at the start, 48% routed (r12, `check_floorplan.py`, finishing stage) | same die, core, pins and macro places as the base; 45.5% at the start with the cell list and area script (record 10) |
-| separation | copies at least 5 um apart | fences 7.99 um apart, every cell inside its fence (r12, `check_floorplan.py` passes) | not run |
-| pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r12) | same ports (RTL) |
+| core clock at SS (0.63 V, 100 C) | 1.25 ns | +15.9 ps (r13, route stopped during pass 23, 90 nets open; 33 cells swapped to SLVT by the ECO); +10.3 ps on run r12's route stopped after pass 10; -37.5 ps on run r11's clean route without an ECO | not run |
+| hold at FF | no violation | +1.7 ps at FF in func and in shift, +18.4 ps at SS (r13, same route) | not run |
+| slew, capacitance, fanout | no miss at any corner | 12 pins over the 320 ps slew limit at SS in both modes, worst 342.9 ps (r13, open); none on run r12's route | not run |
+| clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew 52.0 ps in `u_main`, 51.8 ps in `u_checker`, 59.5 ps over the block (pass); insertion 505.3 ps (misses); SRAM lead at least 61.7 ps at FF (pass; 59.5 ps on run r12) (r13, `scripts/clock_tree.py` with the views' SPEF) | not run |
+| port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc, constrained and clocks pass (r13) | not run |
+| modes | func and shift, full scan, clock gating | 9,253 scan flops in 8 chains, 351 clock gates; scan shift through all 8 chains passes on the routed netlist (r13); the four-state reset run fails from unknown flops and passes from every flop at 0 and at 1 (r13, record 12) | 9,805 flops (synthesis) |
+| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.8% at the start, 48% routed (r13, `check_floorplan.py`, finishing stage) | same die, core, pins and macro places as the base; 45.5% at the start with the cell list and area script (record 10) |
+| separation | copies at least 5 um apart | fences 7.99 um apart, every cell inside its fence (r13, `check_floorplan.py` passes) | not run |
+| pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r13) | same ports (RTL) |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r06; r11's layer settings pass `check_floorplan.py`) | not run |
-| routing | clean | run r11: router 0 violations after 7 passes in 2 h 35 min, `signoff` routing, lvs and drc pass on 76 of 378 windows. Run r12: stopped after pass 10 with 605 markers, 564 in one 20 um square of the south strip; routing, lvs, drc and parasitics fail (open) | not run |
-| Vt mix | SLVT at most 28% of cells | 10.91% of 122,304 cells (r12) | not run |
-| static IR drop | at most 3% per rail | VDD 2.59%, VSS 2.32% (r12 and r11, `signoff` ir) | not run |
-| power | from the workload | 106.9 mW on the workload at TT (r12; r11 106.4 mW; r06: 75.5 mW of it in the 24 macros, whose views are estimates) | not run |
+| routing | clean | run r11: router 0 violations after 7 passes in 2 h 35 min, `signoff` routing, lvs and drc pass on 76 of 378 windows. Run r12: stopped after pass 10 with 605 markers, 564 in one 20 um square of the south strip. Run r13: 381 markers after pass 10, 45 after pass 22, stopped during pass 23 (3 h 48 min), the last in the strip between x 160 and 200 um; routing, lvs, drc and parasitics fail (open) | not run |
+| Vt mix | SLVT at most 28% of cells | 10.96% of 122,395 cells (r13) | not run |
+| static IR drop | at most 3% per rail | 2.59% on the worse rail (r13, `signoff` ir); VDD 2.59%, VSS 2.32% (r12 and r11) | not run |
+| power | from the workload | 107.1 mW on the workload at TT (r13; r12 106.9 mW, r11 106.4 mW; r06: 75.5 mW of it in the 24 macros, whose views are estimates) | not run |
 | throughput | one group per cycle | `rename_rate_pct` 100 | `rename_rate_pct` 100, `eliminated_moves` 2,355 |
-| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor (r12 `signoff`) | 16 of 16 bench items; lines 99.76%, branches 99.02%; 29 of 30 mutants, 20 of 20 control mutants |
+| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor (r13 `signoff`) | 16 of 16 bench items; lines 99.76%, branches 99.02%; 29 of 30 mutants, 20 of 20 control mutants |
 | mispredict restore | within 5 cycles | `restore_cycles` 4 | `restore_cycles` 4 |
 | divergence recovery | within 38 cycles | `recovery_cycles` 30 | `recovery_cycles` 30 |
-| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 102,509 synthesized, 114,514 routed, 1,773 of them clock-trim buffers (r06); 108,446 synthesized with the barred cells and the area script, 120,897 routed (r11), 122,304 routed (r12) | 110,443 synthesized (+7.7%) before the cell list; placed with it, 119,710 (record 10) |
+| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 102,509 synthesized, 114,514 routed, 1,773 of them clock-trim buffers (r06); 108,446 synthesized with the barred cells and the area script, 120,897 routed (r11), 122,304 routed (r12), 122,395 (r13) | 110,443 synthesized (+7.7%) before the cell list; placed with it, 119,710 (record 10) |
 
 The planned 48,000 cells were the plan's first estimate; the synthesized design has about twice the cells at the
 same flop count, because ASAP7 has no wide multiplexer cell (specification, section Outline). `signoff`'s size
@@ -154,11 +162,16 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 
 ## Known weaknesses
 
-- The latest route (run r12) is not finished. The router was stopped after pass 10 with 605 markers, 564 of them
-  in the south strip's densest 20 um square (x 160 to 180 um), where the pin stages' 383 flops and the clock trim
-  buffers fill 72% of the area; run r11's route of a slightly lighter netlist cleared the same square. Its timing
-  figures come from that unfinished database with 14 nets open, and the route cannot be resumed on this machine
-  (record 12).
+- The latest route (run r13) is not finished. The router was stopped during pass 23 with 45 markers left after
+  pass 22, 40 of the last 47 counted in the south strip between x 160 and 200 um, where the pin stages, the top
+  level's long-wire chains and the checker fence's first rows are densest. Padding the densest square (record 13)
+  took the router from run r12's 605 markers after pass 10 to 381, but the neighbourhood needs less in it at
+  placement. The timing figures come from that unfinished database with 90 nets open, and a route cannot be
+  resumed from a pass database on this machine (record 12).
+- Each repair round at global route loses setup once its changes are legalized and routed: +15.4 ps on the
+  repair's own estimate became -46.5 ps in run r13's second round, and a further round brought it to -20.0 ps
+  (record 13). The cause was not found; the global router's incremental mode started before the repair changed
+  nothing.
 - A post-route ECO can only swap threshold voltages. An ECO that adds or resizes cells needs the router's
   incremental mode, which grows past the machine's 47 GB on this block (record 11), so slew, hold and the shift mode
   are repaired before the detailed route, on global-route estimates calibrated against run r11's extraction
