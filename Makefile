@@ -130,14 +130,14 @@ $(BUILD)/grt.odb: $(BUILD)/grt.hash
 
 # A second repair round on the global routes of the first round's changes
 $(BUILD)/grt_repair.hash: $(BUILD)/grt.odb FORCE
-	$(call stamp,$< $(BUILD)/cts.odb flow/grt_repair.tcl flow/estimates.tcl flow/clock_cells.tcl flow/strip_padding.tcl $(BACK_COMMON))
+	$(call stamp,$< $(BUILD)/cts.odb flow/grt_repair.tcl flow/estimates.tcl flow/clock_cells.tcl $(BACK_COMMON))
 
 $(BUILD)/grt_repair.odb: $(BUILD)/grt_repair.hash
 	$(OPENROAD) -log $(LOGS)/grt_repair.log flow/grt_repair.tcl > /dev/null || (tail -20 $(LOGS)/grt_repair.log; exit 1)
 
 # Hold repair in shift mode on the global routes, before the detailed route
 $(BUILD)/grt_shift.hash: $(BUILD)/grt_repair.odb FORCE
-	$(call stamp,$< flow/grt_shift.tcl flow/estimates.tcl flow/clock_cells.tcl flow/strip_padding.tcl constraints/shift.sdc $(BACK_COMMON))
+	$(call stamp,$< flow/grt_shift.tcl flow/estimates.tcl flow/clock_cells.tcl constraints/shift.sdc $(BACK_COMMON))
 
 $(BUILD)/grt_shift.odb: $(BUILD)/grt_shift.hash
 	$(OPENROAD) -log $(LOGS)/grt_shift.log flow/grt_shift.tcl > /dev/null || (tail -20 $(LOGS)/grt_shift.log; exit 1)

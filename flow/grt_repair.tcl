@@ -9,7 +9,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] estimates.tcl]
 source [file join [file dirname [info script]] clock_cells.tcl]
-source [file join [file dirname [info script]] strip_padding.tcl]
 set ::clock_tree_built 1
 load_corners_stage grt
 calibrate_signal_rc
@@ -51,8 +50,6 @@ foreach inst $clock_cells {
 }
 odb::dbDatabase_destroy $cts_db
 puts "grt_repair: [llength $clock_cells] clock cells held, $restored of them put back at their clock-tree places"
-# Spread the south strip's cells (flow/strip_padding.tcl)
-pad_south_strip
 legalize_in_fences -max_displacement {2000 400}
 route_changes grt_clock
 estimate_parasitics -global_routing
@@ -62,8 +59,12 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 # Repair slew and capacitance with the scan controls free, then setup and hold. The global router's incremental mode
 # is on before the repair, so that it follows every net that the repair changes and the repair times its new nets on
-# their global routes. Run r12 started it only after the repair, and the repair's +15.0 ps became -20.5 ps once
-# legalized and routed (record 12); with the square padded it became -46.5 ps (record 13).
+# their global routes. Setup is repaired by threshold-voltage swaps alone, which keep every cell's outline and pins,
+# so that no cell moves and no net is routed again for it. In runs r12 and r13 the setup repair's buffers and larger
+# cells went into the south strip, where the repair's +15.0 ps became -20.5 ps (run r12) and -46.5 ps (run r13) once
+# legalized and routed; the legalization of run r13's further round moved cells up to 26 um along the strip, and a
+# global route of every net with flow/grt.tcl's layer adjustments then overflowed there by 4,364 against 103 after
+# flow/grt.tcl (record 14). Slew and hold repair still add buffers.
 proc repair_round {name} {
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -71,11 +72,10 @@ proc repair_round {name} {
   repair_design -slew_margin $::grt_slew_margin -cap_margin $::grt_slew_margin
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -sequence vt_swap -skip_last_gasp
   repair_timing -hold -hold_margin $::grt_hold_margin
 
-  # Legalize and route the changes, with the south strip's new cells padded too
-  pad_south_strip
+  # Legalize and route the changes
   legalize_in_fences -max_displacement {2000 400}
   route_changes $name
   estimate_parasitics -global_routing
@@ -83,11 +83,9 @@ proc repair_round {name} {
 }
 repair_round grt_repair_routed
 
-# A further round while setup still misses on the routed changes
-set slow_scene [sta::find_scene slow]
-if {[sta::worst_slack_scene $slow_scene max] < 0} {
-  repair_round grt_repair_further
-}
+# One round only. A further round of the same kind took run r14's setup from -20.5 ps to -51.4 ps: its 36 slew
+# buffers were legalized in the south strip beside the recovery logic's flops, whose paths then missed (record 14).
+# What setup still misses is left to the threshold-voltage swaps of the post-route ECO (flow/eco.tcl).
 
 # Repair antennas on the new routes
 repair_antennas -iterations 5

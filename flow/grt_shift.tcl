@@ -10,7 +10,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] estimates.tcl]
 source [file join [file dirname [info script]] clock_cells.tcl]
-source [file join [file dirname [info script]] strip_padding.tcl]
 set ::clock_tree_built 1
 
 read_db [file join $build_dir grt_repair.odb]
@@ -34,12 +33,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 global_route -start_incremental
 repair_timing -hold -hold_margin $::grt_hold_margin
 
-# Legalize with the clock cells held and the south strip padded, as in flow/grt_repair.tcl
+# Legalize with the clock cells held, as in flow/grt_repair.tcl
 set clock_cells [clock_cells]
 foreach inst $clock_cells {
   $inst setPlacementStatus FIRM
 }
-pad_south_strip
 legalize_in_fences -max_displacement {2000 400}
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
