@@ -16,6 +16,31 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.20
+
+# Hold the placer's density in the middle of the south strip below the rest. The strip (y 1.08 to 11.07 um, the whole
+# core's width) holds the pin stages and the top-level logic between the copies. The placer filled it to 54 to 55% of
+# its rows between x 120 and 200 um at this density and left its ends, x 0 to 40 and 220 to 260 um, at 13 and 7%;
+# the clock tree then added 642 hold buffers, 280 clock-trim and 126 clock buffers between x 120 and 200 um (78 to 81%
+# filled), and the global-route repairs a few points more. The detailed router's last markers of runs r12 and r13
+# lay there (records 13 and 14). A blockage that lets the placer fill that span to 80% of the target density is
+# taken off again after placement, so that legalization and the later stages do not see it; with 60% it put 30 to
+# 33% there and 38% at each end of the strip (record 14).
+set strip_middle {115 1.08 205 11.07}
+set blockages_before {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  lappend blockages_before [$blockage getId]
+}
+create_blockage -region $strip_middle -max_density 80
 global_placement -density 0.52 -overflow 0.15 -routability_driven
+set added {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[lsearch -exact $blockages_before [$blockage getId]] < 0} {
+    lappend added $blockage
+  }
+}
+if {[llength $added] != 1} {
+  error "global_place: expected the one strip blockage, found [llength $added] new blockages"
+}
+odb::dbBlockage_destroy [lindex $added 0]
 
 save_stage global_place
