@@ -24,7 +24,9 @@ two repair rounds at global route on estimates calibrated against run r11's extr
 before the route, and an ECO of threshold-voltage swaps only; its global-route figures use the calibrated
 estimate. Record 13 holds run r13, the flow of commit f6ede42 from the same clock-tree
 database, with the south strip's densest square padded and a further repair round; its route was stopped during
-pass 23, and its routed figures are ``signoff``'s on the database after pass 22.
+pass 23, and its routed figures are ``signoff``'s on the database after pass 22. Record 14 holds run r14, the flow of
+commit 167bd29 from the scan database, with the south strip's middle held below the placer's density target, setup
+repaired by threshold-voltage swaps at global route and no padding; its route ended clean after pass 7.
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -69,4 +71,7 @@ r12 18266de route, pass 10 +10.3    0.0      +2.6  0        605    16,259 final 
 r13 18266de global route   -46.5    -242.9   +1.6  0        n/a    n/a           second round, padded square, ``13_south_strip_square.rst``
 r13 18266de global route   -20.0    -54.5    +1.9  0        n/a    n/a           further round, ``13_south_strip_square.rst``
 r13 18266de route, pass 22 +15.9    0.0      +1.7  0        45     16,268 final  stopped, ECO, ``13_south_strip_square.rst``
+r14 18266de clock tree     -74.5    -443.3   +7.4  n/a      n/a    n/a           strip blockage, ``14_strip_density.rst``
+r14 18266de global route   -12.0    -28.8    +14.2 0        n/a    n/a           second round, ``14_strip_density.rst``
+r14 18266de routed, 8 pass +18.4    0.0      +4.7  0        0      16,398 final  router count, ``14_strip_density.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

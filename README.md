@@ -12,7 +12,7 @@ There are two revisions. The base revision is built from `rtl/`. The final revis
 elimination, as the patches in `eco/` applied to a copy of the base RTL and bench, and keeps the base's outline,
 pins and macro places.
 
-![Base layout of run r13 (route stopped during pass 23, its last 45 markers in the south strip between x 160 and 200 um; `make picture`): main copy blue, checker green, top level orange, macros purple, pins red; darker means denser](doc/images/layout.png)
+![Base layout of run r14 (route clean by the router's count after pass 7; `make picture`): main copy blue, checker green, top level orange, macros purple, pins red](doc/images/layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the reviews
 are in `doc/design_review.rst`, and the integrator's guide is `doc/integration.rst`. `runs/` holds the run table
@@ -30,7 +30,7 @@ Run r12 (flow of commit 243182a) repairs before the detailed route instead, on g
 against run r11's extraction, repairs shift-mode hold there too, and keeps the post-route ECO to threshold-voltage
 swaps, which need no new wires (`runs/12_repair_before_route.rst`). Run r12's route was stopped after the router's
 pass 10 with 605 markers, 564 of them in one 20 um square of the south strip. Run r13 (flow of commit f6ede42)
-gives the cells in that square a third free site (`flow/strip_padding.tcl`) and runs a further repair round at
+gave the cells in that square a third free site (since removed) and ran a further repair round at
 global route (`runs/13_south_strip_square.rst`). Its router reached 381 markers after pass 10 and 45 after pass 22,
 and was stopped during pass 23, 3 h 48 min after its start, to leave time for sign-off in the session; the
 neighbourhood from x 160 to 200 um, y 0 to 22 um, still holds the last markers. Its `signoff` run, on the
@@ -41,6 +41,15 @@ still open, so the timing figures hold for that database only), and electrical f
 through a reset that a four-state simulator cannot resolve (it passes from every flop at 0 and at 1), and the
 clock tree misses its insertion target (505.3 ps against 450 ps); the SRAM clock lead at FF (finding B4) passes on
 run r13 at 61.7 ps.
+
+Run r14 (flow of commit 167bd29, `runs/14_strip_density.rst`) holds the south strip's middle below the placer's
+density target during global placement, repairs setup at global route by threshold-voltage swaps only and drops
+the padding. Its detailed route ended with the router at 0 violations after pass 7, in 1 h 36 min, and `signoff`
+on it passes slack in both modes at every corner (setup +18.4 ps at SS, hold +4.7 ps at FF), parasitics, IR and
+power. It is still SIGNOFF FAIL: `signoff`'s routing, drc and lvs checks find corner-spacing and minimum-area
+markers and 10 wires missing from the GDS on that database (first suspect: the router's per-pass snapshot switch,
+see the record), and 7 pins miss the slew limit at SS (worst 344.4 ps). Where the table below gives run r13's
+figures, run r14's are in its record.
 
 Routing was what stood between the base and sign-off. Its first pass takes about 50 minutes on 14 threads and its
 second about 80, and earlier routes were stopped there (`runs/08_full_route_and_eco.rst`). Record 09
