@@ -146,7 +146,7 @@ grt: $(BUILD)/grt_shift.odb
 
 # Detailed routing prints its progress line by line, so that a long run can be followed
 $(BUILD)/route.hash: $(BUILD)/grt_shift.odb FORCE
-	$(call stamp,$< flow/route.tcl $(BACK_COMMON),passes $(ROUTE_END_ITER) threads $(ROUTE_THREADS))
+	$(call stamp,$< flow/route.tcl $(BACK_COMMON),passes $(ROUTE_END_ITER) threads $(ROUTE_THREADS) snapshots $(ROUTE_SNAPSHOTS))
 
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	stdbuf -oL $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)

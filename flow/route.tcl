@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-# ROUTE_RESUME=N continues an unfinished route from the database that the router wrote after its pass N (see below).
+# ROUTE_RESUME=N continues an unfinished route from the database that the router wrote after its pass N, which only a
+# first route with ROUTE_SNAPSHOTS=1 writes (see below).
 set pass_dir [file join $build_dir route_passes]
 set resume [expr {[info exists ::env(ROUTE_RESUME)] ? $::env(ROUTE_RESUME) : ""}]
 if {$resume ne ""} {
@@ -63,13 +64,19 @@ proc repair_schedule {} {
 }
 
 if {$resume eq ""} {
-  # A first route runs the router's own schedule and writes the database after each pass that leaves violations, so
-  # that a route longer than a session can go on from its last pass in the next one (the router's snapshot debug
-  # switch, which writes drt_iterN.odb)
+  # A first route runs the router's own schedule. With ROUTE_SNAPSHOTS=1 it also writes the database after each pass
+  # that leaves violations (the router's snapshot debug switch, which writes drt_iterN.odb), so that a route longer
+  # than a session can go on from its last pass in the next one. The switch is off by default: run r14's route,
+  # written with it, ended at 0 violations by the router's count, yet its database held corner-spacing and M2
+  # minimum-area markers and wires that did not reach the GDS, which run r11's route, written without it, did not
+  # (record 14). In snapshot mode the router writes its wires back to the database after every pass.
   file delete -force $pass_dir
-  file mkdir $pass_dir
-  detailed_route_debug -snapshot_dir $pass_dir
-  set_debug_level DRT snapshot 1
+  if {[info exists ::env(ROUTE_SNAPSHOTS)] && $::env(ROUTE_SNAPSHOTS) eq "1"} {
+    file mkdir $pass_dir
+    detailed_route_debug -snapshot_dir $pass_dir
+    set_debug_level DRT snapshot 1
+    puts "route: writing the database after each pass to $pass_dir"
+  }
   set passes [expr {$end_pass ne "" ? [list -droute_end_iter $end_pass] : {}}]
   detailed_route -output_drc $report -verbose 1 -drc_report_iter_step 5 {*}$passes
 } else {

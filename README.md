@@ -76,8 +76,8 @@ round's legalization shoved 448 clock cells in the south strip. With those fixed
 hold and slew, but leaves the south strip's densest square unrouted after ten passes. Record 13 pads that square,
 which brings the router to 45 markers after 22 passes (run r13), but the same neighbourhood holds the last of them,
 so it needs less in it at placement.
-The router writes its database after each pass, and a route resumed from one (`ROUTE_RESUME`)
-steps the router: one incremental pass, then its repair passes, which saved two passes that repair nothing in a
+With `ROUTE_SNAPSHOTS=1` the router writes its database after each pass, and a route resumed from one
+(`ROUTE_RESUME`) steps the router: one incremental pass, then its repair passes, which saved two passes that repair nothing in a
 window trial.
 
 The final revision's RTL, bench and sign-off configuration exist, its bench, coverage and mutants pass in
@@ -149,8 +149,9 @@ Each stage saves its database in `build/flow/` and is redone only when the conte
 Detailed routing runs on 14 threads (`ROUTE_THREADS`; it peaks at 44.6 GB of the machine's 47) and every other
 stage on 12 (`FLOW_THREADS`); the counts are pinned, because a run repeats exactly only at the same count.
 `ROUTE_END_ITER=N` stops the router after N repair passes and `ECO_REPAIR=0` skips the ECO, for a first look at a
-routed database; both are part of the stages' stamps. The router writes its database after each pass that leaves violations
-(`build/flow/route_passes/drt_iterN.odb`), and `make route ROUTE_RESUME=N` goes on from the database of pass N,
+routed database; both are part of the stages' stamps. With `ROUTE_SNAPSHOTS=1` (off by default, and part of the
+route's stamp: record 14 suspects that switch of the run r14 markers that the router did not count) the router writes
+its database after each pass that leaves violations (`build/flow/route_passes/drt_iterN.odb`), and `make route ROUTE_RESUME=N` goes on from the database of pass N,
 for a route longer than a session: it steps the router through one incremental pass over the die, which reads the
 violations, and then the router's own repair passes from pass N+1 (pass 3 at the earliest) up to pass 40. A
 stepped route writes no pass database, so it has to end in the session that starts it. On this block the resumed
