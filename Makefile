@@ -227,8 +227,10 @@ OWN_CHECKS := \
   "scripts/gate_sim.sh shift $(BUILD)/final.odb" \
   "scripts/prove_checks_fail.sh $(BUILD)/place.odb $(BUILD)/1_synth.v flow/config.mk flow/pin_order.txt build/checks/gate_shift_final/netlist.v $(BUILD)/scan.odb $(BUILD)/cts.odb"
 
+# SIGNOFF_RECORD=--record writes the run into runs/signoff.csv
+SIGNOFF_RECORD ?=
 signoff: $(BUILD)/final.gds
-	-$(SIGNOFF) -j 8 --out build/signoff/urtica_ren > build/signoff/urtica_ren.log 2>&1; tail -40 build/signoff/urtica_ren.log
+	-$(SIGNOFF) -j 8 $(SIGNOFF_RECORD) --out build/signoff/urtica_ren > build/signoff/urtica_ren.log 2>&1; tail -40 build/signoff/urtica_ren.log
 	$(MAKE) views
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  echo "own check: $$check"; \

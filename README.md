@@ -140,7 +140,7 @@ Python module (`$PYTHON_EXE`).
 | `make final gds` | scan stitching, clock tree, global routing with two repair rounds and hold repair in shift mode, detailed routing, the ECO (setup repair by threshold-voltage swaps only, which needs no rerouting), fill and the GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make picture` | the layout picture above, from the final database |
-| `make signoff` | everything above, the whole `signoff` run and the project's own checks |
+| `make signoff` | everything above, the whole `signoff` run and the project's own checks; `SIGNOFF_RECORD=--record` writes the run into `runs/signoff.csv` |
 | `make drop-src` | the final revision's patched RTL and bench in `build/drop/src` |
 | `make drop-synth`, `drop-place`, `drop-final`, `drop-gds`, `drop-views` | the base's flow on the final revision, in `build/flow/final_revision` |
 | `make drop-signoff` | the final revision's `signoff` run (`signoff/urtica_ren_final.toml`, frozen to the base's ports, pins, pin order and outline) and its floorplan check against the base |
