@@ -113,12 +113,33 @@ module urn_retire_map (
       .gated_clk   (entry_clk)
     );
 
+    // Reset the parity bit through a gate that synthesis keeps apart. The injected flip puts the bit's own state
+    // into its next state in both polarities, and a reset merged into that logic reads as unknown in four-state
+    // simulation.
+    localparam logic [7:0] RESET_VALUE = {^7'(i % 32), 7'(i % 32)};
+    logic parity_d;
+
+    if (RESET_VALUE[7]) begin : g_parity_set
+      urn_reset_set u_parity_reset (
+        .rst (rst),
+        .d   (entry_next[7]),
+        .q   (parity_d)
+      );
+    end else begin : g_parity_clear
+      urn_reset_clear u_parity_reset (
+        .rst (rst),
+        .d   (entry_next[7]),
+        .q   (parity_d)
+      );
+    end
+
     always_ff @(posedge entry_clk) begin
       if (rst) begin
-        entry_q <= {^7'(i % 32), 7'(i % 32)};
+        entry_q[6:0] <= RESET_VALUE[6:0];
       end else begin
-        entry_q <= entry_next;
+        entry_q[6:0] <= entry_next[6:0];
       end
+      entry_q[7] <= parity_d;
     end
 
     assign entry[i] = entry_q;
