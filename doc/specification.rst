@@ -208,6 +208,9 @@ Every unit is one module in one file in ``rtl/``.
      - Wrappers of ``fakeram_32x46`` and ``fakeregfile_32x46``.
    * - ``urn_clock_gate``, ``urn_sync``, ``urn_reset_sync``
      - Wrappers of the ICG cell, the two-flop synchronizer and the reset synchronizer.
+   * - ``urn_reset_set``, ``urn_reset_clear``
+     - Reset gates of the retirement map's parity bits, kept as modules through synthesis (section Clocks, resets
+       and modes).
 
 Memories
 ========
@@ -480,6 +483,13 @@ Clock gates (ICG cells behind ``urn_clock_gate``) gate every register bank with 
 ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized in its own
 domain by ``urn_reset_sync`` and used as a synchronous reset, because the ASAP7 scan flops have no asynchronous
 reset. In ``scan_mode`` the pin bypasses the synchronizer.
+
+The parity bit of each retirement map entry takes its reset through a gate of its own (``urn_reset_set`` or
+``urn_reset_clear``, by the bit's reset value), which synthesis keeps as a module. The fault injection flips that
+bit, so its next state holds its own state in both polarities, and synthesis merged the reset into that logic as
+``w | ~w``. Real gates give the reset value, but a four-state simulation of the netlist cannot, and the unknown
+reached ``decode_ready``. This is the second change to the base RTL after freeze. It adds 62 cells to the
+synthesized netlist.
 
 The register port crosses between the domains with a four-phase handshake. ``reg_req`` is captured on
 ``reg_clk`` and crosses to ``core_clk`` on a two-flop synchronizer while the address and data are held. The
