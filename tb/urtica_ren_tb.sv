@@ -281,6 +281,7 @@ module urtica_ren_tb;
   int         core_reset_request;
   bit         core_reset_active;
   int         core_reset_fall_cycle;
+  int         core_reset_delay;
   bit         core_rebuilding;
   int         core_release_cycle;
   int         reset_rebuild_cycles;
@@ -1206,7 +1207,10 @@ module urtica_ren_tb;
     if (!core_rst_n && !core_reset_active) begin
       core_reset_active = 1;
       core_reset_fall_cycle = cycle;
-      note($sformatf("[%0d] core_rst_n asserted", cycle));
+
+      // In scan_mode the pin bypasses the synchronizer, so the next edge already resets the unit
+      core_reset_delay = scan_mode ? 1 : 4;
+      note($sformatf("[%0d] core_rst_n asserted%s", cycle, scan_mode ? " in scan_mode" : ""));
     end
     if (core_rst_n && core_reset_active) begin
       core_reset_active = 0;
@@ -1234,7 +1238,7 @@ module urtica_ren_tb;
 
     // Groups handed out before the synchronizer acts are lost with the reset
     if (core_reset_active) begin
-      if (cycle >= core_reset_fall_cycle + 4) begin
+      if (cycle >= core_reset_fall_cycle + core_reset_delay) begin
         check_quiet("in core reset");
       end
       accepted_q.delete();
@@ -2524,6 +2528,7 @@ module urtica_ren_tb;
     int handshake_cycles;
     int ack_offset;
     int served_offset;
+    int synchronized_rebuild;
     string pattern;
 
     // Core reset alone in mid-traffic, a register request waiting through it and a decode offer at release
@@ -2675,6 +2680,68 @@ module urtica_ren_tb;
     set_random_traffic();
     wait_cycles(200);
     quiesce("after the sweep");
+
+    // scan_mode raised during a core reset, then the pin released
+    note($sformatf("[%0d] resets: scan_mode with scan_en low, core_rst_n released", cycle));
+    synchronized_rebuild = reset_rebuild_cycles;
+    core_reset_request = 1;
+    wait_cycles(8);
+    scan_mode = 1;
+    wait_cycles(8);
+    core_reset_request = -1;
+    wait_cycles(1);
+    wait_decode_ready(200, "after a core reset released in scan_mode");
+
+    // The pin bypasses the synchronizer, so the rebuild starts two cycles sooner after the release
+    if (reset_rebuild_cycles != synchronized_rebuild - 2) begin
+      fail($sformatf("decode_ready rose %0d cycles after a release in scan_mode, expected %0d (%0d through the synchronizer)",
+                     reset_rebuild_cycles, synchronized_rebuild - 2, synchronized_rebuild));
+    end
+    for (int held = 0; held < 64; held++) begin
+      wait_cycles(1);
+      if (!decode_ready) begin
+        fail($sformatf("decode_ready fell %0d cycles after the rebuild in scan_mode with core_rst_n high", held));
+        break;
+      end
+    end
+    set_random_traffic();
+    wait_cycles(200);
+
+    // core_rst_n pulse in scan_mode, in mid-traffic
+    note($sformatf("[%0d] resets: core_rst_n pulse in scan_mode in mid-traffic", cycle));
+    reg_write_word(ADDR_CTRL, 32'd0);
+    wait_decode_ready(200, "before the pulse in scan_mode");
+    core_reset_request = 1;
+    wait_cycles(1);
+    if (!decode_ready) begin
+      fail("decode_ready already low in the cycle core_rst_n fell in scan_mode");
+    end
+    wait_cycles(3);
+    core_reset_request = -1;
+    wait_cycles(1);
+    wait_decode_ready(200, "after a core_rst_n pulse in scan_mode");
+    if (reset_rebuild_cycles != synchronized_rebuild - 2) begin
+      fail($sformatf("decode_ready rose %0d cycles after a pulse in scan_mode, expected %0d", reset_rebuild_cycles,
+                     synchronized_rebuild - 2));
+    end
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL after a core reset in scan_mode");
+    wait_cycles(200);
+    quiesce("after the pulse in scan_mode");
+
+    // Back to the functional mode, with a core reset through the synchronizer
+    note($sformatf("[%0d] resets: scan_mode low again", cycle));
+    scan_mode = 0;
+    set_random_traffic();
+    wait_cycles(200);
+    core_reset(4);
+    wait_decode_ready(200, "after a core reset with scan_mode low again");
+    if (reset_rebuild_cycles != synchronized_rebuild) begin
+      fail($sformatf("decode_ready rose %0d cycles after a release with scan_mode low, expected %0d", reset_rebuild_cycles,
+                     synchronized_rebuild));
+    end
+    set_random_traffic();
+    wait_cycles(200);
+    quiesce("after scan_mode");
   endtask
 
   task automatic run_regport();
@@ -3078,6 +3145,7 @@ module urtica_ren_tb;
     core_reset_request = 0;
     core_reset_active = 1;
     core_reset_fall_cycle = 2;
+    core_reset_delay = 4;
     core_release_time = 0;
     core_rebuilding = 0;
     core_release_cycle = 0;
