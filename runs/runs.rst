@@ -26,7 +26,9 @@ estimate. Record 13 holds run r13, the flow of commit f6ede42 from the same cloc
 database, with the south strip's densest square padded and a further repair round; its route was stopped during
 pass 23, and its routed figures are ``signoff``'s on the database after pass 22. Record 14 holds run r14, the flow of
 commit 167bd29 from the scan database, with the south strip's middle held below the placer's density target, setup
-repaired by threshold-voltage swaps at global route and no padding; its route ended clean after pass 7.
+repaired by threshold-voltage swaps at global route and no padding; its route ended clean after pass 7. Record 15
+holds run r15, the flow of commit 7ddeaad with the parity reset gates (RTL of commit 95614b1) from an empty build
+folder, routed without the snapshot switch; its route was stopped during pass 8 with 1,846 markers after pass 7.
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -74,4 +76,8 @@ r13 18266de route, pass 22 +15.9    0.0      +1.7  0        45     16,268 final 
 r14 18266de clock tree     -74.5    -443.3   +7.4  n/a      n/a    n/a           strip blockage, ``14_strip_density.rst``
 r14 18266de global route   -12.0    -28.8    +14.2 0        n/a    n/a           second round, ``14_strip_density.rst``
 r14 18266de routed, 8 pass +18.4    0.0      +4.7  0        0      16,398 final  router count, ``14_strip_density.rst``
+r15 95614b1 placement      +31.2    0.0      n/a   n/a      n/a    15,052 placed ``15_clean_checkout_run.rst``
+r15 95614b1 clock tree     -5.4     -29.2    +5.4  n/a      n/a    n/a           ``15_clean_checkout_run.rst``
+r15 95614b1 global route   -1.7     -3.0     +14.8 0        n/a    n/a           second round, ``15_clean_checkout_run.rst``
+r15 95614b1 route, pass 7  n/a      n/a      n/a   0        1,846  n/a           stopped, ``15_clean_checkout_run.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

@@ -22,8 +22,9 @@ and the records of the runs that decided something.
 
 Neither revision is signed off.
 
-The base revision's RTL is frozen at commit ba1d076 with one later change, `NUM_CHECKPOINTS` = 24 (commit 18266de,
-from the review of the first full pass). The outline is the die 263.52 x 131.76 um (2:1) around the core
+The base revision's RTL is frozen at commit ba1d076 with two later changes: `NUM_CHECKPOINTS` = 24 (commit 18266de,
+from the review of the first full pass), and a reset gate that synthesis keeps apart for each retirement map
+entry's parity bit (commit 95614b1), so that the four-state reset run resolves (record 15). The outline is the die 263.52 x 131.76 um (2:1) around the core
 259.2 x 129.6 um. Run r11 (flow of commit 6932353) routed the base to zero violations, but missed setup, hold and
 slew on it, and its post-route ECO could not reroute within the machine's memory (`runs/11_first_full_route.rst`).
 Run r12 (flow of commit 243182a) repairs before the detailed route instead, on global-route estimates calibrated
@@ -50,6 +51,14 @@ power. It is still SIGNOFF FAIL: `signoff`'s routing, drc and lvs checks find co
 markers and 10 wires missing from the GDS on that database (first suspect: the router's per-pass snapshot switch,
 see the record), and 7 pins miss the slew limit at SS (worst 344.4 ps). Where the table below gives run r13's
 figures, run r14's are in its record.
+
+Run r15 (`runs/15_clean_checkout_run.rst`) ran `make signoff` from an empty build folder on the flow of commit
+7ddeaad, with the parity reset gates and with the router's per-pass snapshot switch off (it is now
+`ROUTE_SNAPSHOTS=1`). The four-state reset run passes on the synthesized netlist (108,508 cells). The global route
+ended at -1.7 ps SS setup (TNS -3.0 ps) and +14.8 ps FF hold on estimates, with no overflow, but the detailed route
+left 1,846 markers after pass 7, 98% of them in one 20 um square of the south strip (x 80 to 100 um) where the
+compare unit's logic cone landed, and it was stopped during pass 8 with no sign-off run. The snapshot switch's part
+in run r14's markers is therefore still untested.
 
 Routing was what stood between the base and sign-off. Its first pass takes about 50 minutes on 14 threads and its
 second about 80, and earlier routes were stopped there (`runs/08_full_route_and_eco.rst`). Record 09
@@ -100,7 +109,7 @@ figure that involves a macro is an estimate.
 | slew, capacitance, fanout | no miss at any corner | 12 pins over the 320 ps slew limit at SS in both modes, worst 342.9 ps (r13, open); none on run r12's route | not run |
 | clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew 52.0 ps in `u_main`, 51.8 ps in `u_checker`, 59.5 ps over the block (pass); insertion 505.3 ps (misses); SRAM lead at least 61.7 ps at FF (pass; 59.5 ps on run r12) (r13, `scripts/clock_tree.py` with the views' SPEF) | not run |
 | port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc, constrained and clocks pass (r13) | not run |
-| modes | func and shift, full scan, clock gating | 9,253 scan flops in 8 chains, 351 clock gates; scan shift through all 8 chains passes on the routed netlist (r13); the four-state reset run fails from unknown flops and passes from every flop at 0 and at 1 (r13, record 12) | 9,805 flops (synthesis) |
+| modes | func and shift, full scan, clock gating | 9,253 scan flops in 8 chains, 351 clock gates; scan shift through all 8 chains passes on the routed netlist (r13); the four-state reset run passes on the synthesized netlist of commit 95614b1, from unknown flops and from every flop at 0 and at 1 (record 15; it failed from unknown flops on every earlier netlist) | 9,805 flops (synthesis) |
 | outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.8% at the start, 48% routed (r13, `check_floorplan.py`, finishing stage) | same die, core, pins and macro places as the base; 45.5% at the start with the cell list and area script (record 10) |
 | separation | copies at least 5 um apart | fences 7.99 um apart, every cell inside its fence (r13, `check_floorplan.py` passes) | not run |
 | pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r13) | same ports (RTL) |
@@ -110,7 +119,7 @@ figure that involves a macro is an estimate.
 | static IR drop | at most 3% per rail | 2.59% on the worse rail (r13, `signoff` ir); VDD 2.59%, VSS 2.32% (r12 and r11) | not run |
 | power | from the workload | 107.1 mW on the workload at TT (r13; r12 106.9 mW, r11 106.4 mW; r06: 75.5 mW of it in the 24 macros, whose views are estimates) | not run |
 | throughput | one group per cycle | `rename_rate_pct` 100 | `rename_rate_pct` 100, `eliminated_moves` 2,355 |
-| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor (r13 `signoff`) | 16 of 16 bench items; lines 99.76%, branches 99.02%; 29 of 30 mutants, 20 of 20 control mutants |
+| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor, 29 of 30 (`signoff run --only bench,mutants` on commit 7ddeaad, record 15) | 16 of 16 bench items; lines 99.76%, branches 99.02%; 29 of 30 mutants, 20 of 20 control mutants |
 | mispredict restore | within 5 cycles | `restore_cycles` 4 | `restore_cycles` 4 |
 | divergence recovery | within 38 cycles | `recovery_cycles` 30 | `recovery_cycles` 30 |
 | cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 102,509 synthesized, 114,514 routed, 1,773 of them clock-trim buffers (r06); 108,446 synthesized with the barred cells and the area script, 120,897 routed (r11), 122,304 routed (r12), 122,395 (r13) | 110,443 synthesized (+7.7%) before the cell list; placed with it, 119,710 (record 10) |
@@ -172,12 +181,12 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 
 ## Known weaknesses
 
-- The latest route (run r13) is not finished. The router was stopped during pass 23 with 45 markers left after
-  pass 22, 40 of the last 47 counted in the south strip between x 160 and 200 um, where the pin stages, the top
-  level's long-wire chains and the checker fence's first rows are densest. Padding the densest square (record 13)
-  took the router from run r12's 605 markers after pass 10 to 381, but the neighbourhood needs less in it at
-  placement. The timing figures come from that unfinished database with 90 nets open, and a route cannot be
-  resumed from a pass database on this machine (record 12).
+- Whether the route ends clean depends on where the south strip's densest logic lands. Run r14 routed clean after
+  pass 7, and run r15, whose netlist differs by 62 cells inside the fences, left 1,846 markers after pass 7 in the
+  square where the compare unit's cone sat at 75% of the rows (record 15). Runs r12 and r13 left theirs further
+  east in the same strip. The strip's middle is held below the placer's density target, but a cone can still form
+  a peak beside it, and widening the limit to the whole strip lowered that peak from 75.3% to 64.1% without
+  removing it (trial at global placement only).
 - Each repair round at global route loses setup once its changes are legalized and routed: +15.4 ps on the
   repair's own estimate became -46.5 ps in run r13's second round, and a further round brought it to -20.0 ps
   (record 13). The cause was not found; the global router's incremental mode started before the repair changed
@@ -189,11 +198,6 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   hold path some 20 ps, which no margin at global route covers without buffering most of the block's scan inputs.
 - `ECO_REPAIR` is part of the ECO stage's stamp, so after `ECO_REPAIR=0` it has to be given to every later `make`
   of the same build (`make views` without it runs the ECO).
-- The four-state reset run from unknown flops (`scripts/gate_sim.sh reset`) fails, and stays open under a pending
-  row. Seven parity flops of the retirement map in each copy stay unknown through reset, because synthesis merged
-  their synchronous reset with the fault-injection parity into logic of the form `w | ~w`, where `w` is the flop's
-  own state; the unknown then reaches the FP free lists and `decode_ready` never rises. The check also runs from
-  every flop at 0 and at 1; both runs pass with the same control outputs, so no reset is missing (record 12).
 - Barring the cells costs cell count: the committed flow's netlist has 108,446 cells against 102,509. With the
   delay script the same list starts placement at 45.4% of the core, over the specification's 43%, so the flow
   maps with the area script.
@@ -205,7 +209,7 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 - The clock tree misses the specification's insertion target: 517.6 ps at SS on the capped route against 450 ps,
   because the trim delays every early gate group to the latest one. The stock tree reached about 454 ps but missed
   both skew targets and finding B4.
-- The surviving mutant of the last `signoff` mutant run (the copy's `in_ready` without its busy term) cannot be
+- The surviving mutant of the `signoff` mutant run (the copy's `in_ready` without its busy term) cannot be
   seen at the ports: `busy` is high only while the recovery sequencer is active, and the sequencer's own term
   already holds `decode_ready` low then. It is not proved equivalent.
 - The final revision's bench forces its D4 fault with injection target 0 on the checker's move flag, because no
