@@ -205,7 +205,13 @@ The blockage of ``flow/global_place.tcl`` was widened in a copy of the script to
 the same 80%) and global placement run again from ``scan.odb`` on 12 threads, in a trial folder. The fill at
 x 90 to 100 um fell from 75.3% to 64.1% and at x 50 to 60 um from 64.2 to 49.9%, and the strip's ends took more
 (x 240 to 250 um: 51.1% against 0.5%). The peak did not go, because the cone sits where its drivers and loads pull
-it. That trial went no further than global placement, and the flow is not changed.
+it. In 20 um squares of y 0 to 20 um, the square at x 80 to 100 um went from 1,712 cells and 5,694 signal pins to
+1,580 and 5,346, still the most in the strip (x 100 to 120 um: 1,328 and 4,379).
+
+A second trial padded the 3,067 top-level logic cells (no hierarchy in the name, no flop, clock gate, buffer or
+inverter) by one site on each side with ``set_placement_padding -instances`` before the same global placement. The
+fill and the squares' counts came out exactly as without it: the padding serves the detailed placer, and global
+placement does not read it. Neither trial went beyond global placement, and the flow is not changed.
 
 What was not run
 ----------------
@@ -233,7 +239,7 @@ Vt and cell-count checks.
 What next
 ---------
 
-- Keep the compare unit's cone from forming a peak in the strip: a density limit in global placement over the
-  cells of that cone, or cell padding on them, judged by the fill and pin count of the strip's 20 um squares at
-  placement and by the router's first passes.
+- Keep the compare unit's cone from forming a peak in the strip, for example by a lower density limit over the
+  square that it takes, or by global placement's own padding, judged by the fill and pin count of the strip's
+  20 um squares at placement and by the router's first passes.
 - A route without the snapshot switch and a ``signoff`` run on it, to settle the markers of run r14.
