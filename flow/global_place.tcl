@@ -17,30 +17,35 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.20
 
-# Hold the placer's density in the middle of the south strip below the rest. The strip (y 1.08 to 11.07 um, the whole
-# core's width) holds the pin stages and the top-level logic between the copies. The placer filled it to 54 to 55% of
-# its rows between x 120 and 200 um at this density and left its ends, x 0 to 40 and 220 to 260 um, at 13 and 7%;
-# the clock tree then added 642 hold buffers, 280 clock-trim and 126 clock buffers between x 120 and 200 um (78 to 81%
-# filled), and the global-route repairs a few points more. The detailed router's last markers of runs r12 and r13
-# lay there (records 13 and 14). A blockage that lets the placer fill that span to 80% of the target density is
-# taken off again after placement, so that legalization and the later stages do not see it; with 60% it put 30 to
-# 33% there and 38% at each end of the strip (record 14).
-set strip_middle {115 1.08 205 11.07}
+# Hold the placer's density in the south strip below the rest. The strip (y 1.08 to 11.07 um, the whole core's width)
+# holds the pin stages and the top-level logic between the copies, and the clock tree and the repairs later add
+# hold, clock and slew buffers there. A blockage over x 115 to 200 um alone (run r14) let the compare unit's logic
+# cone fill x 90 to 100 um to 75% in run r15, whose route then stalled there at 1,846 markers (record 15). The
+# blockages let the placer fill the strip to 80% of the target density and the cone's span, x 75 to 115 um, to 60%,
+# which leaves the strip without a peak at global placement (record 15). They are taken off again after placement,
+# so that legalization and the later stages do not see them.
+set strip {2.16 1.08 261.36 11.07}
+set compare_cone {75 1.08 115 11.07}
 set blockages_before {}
 foreach blockage [[ord::get_db_block] getBlockages] {
   lappend blockages_before [$blockage getId]
 }
-create_blockage -region $strip_middle -max_density 80
+create_blockage -region $strip -max_density 80
+create_blockage -region $compare_cone -max_density 60
 global_placement -density 0.52 -overflow 0.15 -routability_driven
+
+# Remove the two blockages
 set added {}
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[lsearch -exact $blockages_before [$blockage getId]] < 0} {
     lappend added $blockage
   }
 }
-if {[llength $added] != 1} {
-  error "global_place: expected the one strip blockage, found [llength $added] new blockages"
+if {[llength $added] != 2} {
+  error "global_place: expected the two strip blockages, found [llength $added] new blockages"
 }
-odb::dbBlockage_destroy [lindex $added 0]
+foreach blockage $added {
+  odb::dbBlockage_destroy $blockage
+}
 
 save_stage global_place
