@@ -211,7 +211,83 @@ it. In 20 um squares of y 0 to 20 um, the square at x 80 to 100 um went from 1,7
 A second trial padded the 3,067 top-level logic cells (no hierarchy in the name, no flop, clock gate, buffer or
 inverter) by one site on each side with ``set_placement_padding -instances`` before the same global placement. The
 fill and the squares' counts came out exactly as without it: the padding serves the detailed placer, and global
-placement does not read it. Neither trial went beyond global placement, and the flow is not changed.
+placement does not read it.
+
+A third trial kept the whole-strip blockage at 80% and added one at 60% over the cone's span, x 75 to 115 um. The
+strip's rows then came out at 24 to 45% in every 10 um of x between x 10 and 260 um, and of the five 20 um squares
+counted from x 40 to 140 um none held more than 1,009 cells or 3,452 signal pins. ``flow/global_place.tcl`` now places with these two blockages
+(commit 77a4cdb, the strip's blockage running over the core's full width, x 2.16 to 261.36 um). From run r15's
+scan database on 12 threads, the committed stage gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - 20 um square, y 0 to 20 um
+     - Cells, run r15
+     - Signal pins, run r15
+     - Cells, commit 77a4cdb
+     - Signal pins
+   * - x 40 to 60
+     - 1,146
+     - 3,859
+     - 891
+     - 3,104
+   * - x 60 to 80
+     - 833
+     - 2,930
+     - 1,010
+     - 3,445
+   * - x 80 to 100
+     - 1,712
+     - 5,694
+     - 893
+     - 3,078
+   * - x 100 to 120
+     - 1,151
+     - 3,897
+     - 992
+     - 3,419
+
+(global placement, before placement repair). After placement repair the densest of the six squares counted (x 40 to
+140 and 160 to 180 um) was x 160 to 180 um with 1,228 cells and 3,912 pins, the strip's rows were at 26 to 59% filled, and setup was +32.2 ps.
+
+``make grt`` then ran the committed flow on from there (12 threads), as run r16. The first global route had no overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Stage, commit 77a4cdb
+     - SS setup
+     - SS TNS
+     - SS hold
+     - FF hold
+   * - clock tree
+     - -8.6
+     - -18.4
+     - +6.4
+     - +13.3
+   * - first global route, before repair
+     - -156.2
+     - -35,205.5
+     - -71.7
+     - -73.4
+   * - first round (1,229 slew buffers in 578 nets, 209 buffers, 317 hold buffers), legalized and routed
+     - -24.8
+     - -58.0
+     - +15.2
+     - +11.6
+   * - second round (115 slew buffers in 55 nets, 181 swaps, 25 hold buffers)
+     - -10.2
+     - -31.4
+     - +15.3
+     - +13.0
+
+The strip's rows after the second round were 34 to 48% filled from x 80 to 120 um (run r15: 69 to 74% at its
+global route) and reached 76.1% and 75.2% at x 140 to 160 um, where the clock tree and the repairs add most of their
+buffers. The shift-mode stage was stopped unfinished at 19:50 to land the session's work, so no route of this
+placement has run.
 
 What was not run
 ----------------
@@ -231,7 +307,9 @@ preview of that revision's own run.
 CI
 --
 
-A clean clone of commit 7ddeaad passed ``.ci/run`` with an empty HOME in 11 min 22 s (``make ci`` 682 s,
+A clean clone of commit 77a4cdb (the two blockages) passed ``.ci/run`` with an empty HOME in 10 min 24 s (``make ci``
+624 s, ``FLOW_THREADS=4``), with the same results: floorplan 43 items, one surviving mutant (number 12). Before
+it, a clean clone of commit 7ddeaad passed ``.ci/run`` with an empty HOME in 11 min 22 s (``make ci`` 682 s,
 ``FLOW_THREADS=8``): lock, design, bench (15 of 15), coverage and mutants (one survivor, number 12) of the base,
 the final revision's bench (16 of 16), the flow through scan stitching, the early run, and the floorplan (43 items),
 Vt and cell-count checks.
@@ -239,7 +317,6 @@ Vt and cell-count checks.
 What next
 ---------
 
-- Keep the compare unit's cone from forming a peak in the strip, for example by a lower density limit over the
-  square that it takes, or by global placement's own padding, judged by the fill and pin count of the strip's
-  20 um squares at placement and by the router's first passes.
+- Route commit 77a4cdb's placement (``make signoff`` from an empty build folder), and watch the strip in the
+  router's first passes against run r14's (8,997 markers after pass 1) and run r15's (12,438).
 - A route without the snapshot switch and a ``signoff`` run on it, to settle the markers of run r14.

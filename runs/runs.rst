@@ -29,6 +29,8 @@ commit 167bd29 from the scan database, with the south strip's middle held below 
 repaired by threshold-voltage swaps at global route and no padding; its route ended clean after pass 7. Record 15
 holds run r15, the flow of commit 7ddeaad with the parity reset gates (RTL of commit 95614b1) from an empty build
 folder, routed without the snapshot switch; its route was stopped during pass 8 with 1,846 markers after pass 7.
+Record 15 also holds run r16, the flow of commit 77a4cdb (the strip's two blockages) from run r15's scan database,
+stopped before its shift-mode stage.
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -80,4 +82,7 @@ r15 95614b1 placement      +31.2    0.0      n/a   n/a      n/a    15,052 placed
 r15 95614b1 clock tree     -5.4     -29.2    +5.4  n/a      n/a    n/a           ``15_clean_checkout_run.rst``
 r15 95614b1 global route   -1.7     -3.0     +14.8 0        n/a    n/a           second round, ``15_clean_checkout_run.rst``
 r15 95614b1 route, pass 7  n/a      n/a      n/a   0        1,846  n/a           stopped, ``15_clean_checkout_run.rst``
+r16 95614b1 placement      +32.2    0.0      n/a   n/a      n/a    n/a           two strip blockages, ``15_clean_checkout_run.rst``
+r16 95614b1 clock tree     -8.6     -18.4    +13.3 n/a      n/a    n/a           ``15_clean_checkout_run.rst``
+r16 95614b1 global route   -10.2    -31.4    +13.0 0        n/a    n/a           second round, stopped, ``15_clean_checkout_run.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

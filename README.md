@@ -58,7 +58,8 @@ Run r15 (`runs/15_clean_checkout_run.rst`) ran `make signoff` from an empty buil
 ended at -1.7 ps SS setup (TNS -3.0 ps) and +14.8 ps FF hold on estimates, with no overflow, but the detailed route
 left 1,846 markers after pass 7, 98% of them in one 20 um square of the south strip (x 80 to 100 um) where the
 compare unit's logic cone landed, and it was stopped during pass 8 with no sign-off run. The snapshot switch's part
-in run r14's markers is therefore still untested.
+in run r14's markers is therefore still untested. Global placement now also holds the whole strip and the cone's
+span below the target density (commit 77a4cdb), which flattens the strip at placement; its route is the next run.
 
 Routing was what stood between the base and sign-off. Its first pass takes about 50 minutes on 14 threads and its
 second about 80, and earlier routes were stopped there (`runs/08_full_route_and_eco.rst`). Record 09
@@ -184,9 +185,9 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 - Whether the route ends clean depends on where the south strip's densest logic lands. Run r14 routed clean after
   pass 7, and run r15, whose netlist differs by 62 cells inside the fences, left 1,846 markers after pass 7 in the
   square where the compare unit's cone sat at 75% of the rows (record 15). Runs r12 and r13 left theirs further
-  east in the same strip. The strip's middle is held below the placer's density target, but a cone can still form
-  a peak beside it, and widening the limit to the whole strip lowered that peak from 75.3% to 64.1% without
-  removing it (trial at global placement only).
+  east in the same strip. Global placement now holds the whole strip to 80% of its target density and the cone's
+  span to 60% (commit 77a4cdb), which leaves no peak in the strip at global placement, but no route of that
+  placement has run yet.
 - Each repair round at global route loses setup once its changes are legalized and routed: +15.4 ps on the
   repair's own estimate became -46.5 ps in run r13's second round, and a further round brought it to -20.0 ps
   (record 13). The cause was not found; the global router's incremental mode started before the repair changed
