@@ -230,6 +230,7 @@ OWN_CHECKS := \
 # SIGNOFF_RECORD=--record writes the run into runs/signoff.csv
 SIGNOFF_RECORD ?=
 signoff: $(BUILD)/final.gds
+	@mkdir -p build/signoff
 	-$(SIGNOFF) -j 8 $(SIGNOFF_RECORD) --out build/signoff/urtica_ren > build/signoff/urtica_ren.log 2>&1; tail -40 build/signoff/urtica_ren.log
 	$(MAKE) views
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -261,6 +262,7 @@ drop-synth drop-place drop-grt drop-final drop-gds drop-views: drop-src
 	$(DROP_FLOW) $(patsubst drop-%,%,$@)
 
 drop-signoff: drop-gds
+	@mkdir -p build/signoff
 	-signoff run signoff/urtica_ren_final.toml -j 8 --out build/signoff/urtica_ren_final > build/signoff/urtica_ren_final.log 2>&1; \
 	  tail -40 build/signoff/urtica_ren_final.log
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/final_revision/final.odb --scan stitched \
