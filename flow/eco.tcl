@@ -6,6 +6,12 @@
 # repaired here by swapping cells on the failing paths from LVT to SLVT: the two flavours of a cell have the same
 # outline and the same pin shapes, so every wire stays as routed and only the implant in the GDS changes. The session
 # checks that, and that no cell was added or removed.
+#
+# This session times on extracted parasitics, and extraction rewrites every net's wire in the database and drops the
+# router's patches (the small metal rectangles that give a via its end enclosure and a short wire its area): run r14's
+# and run r17's databases, written by this session, held about 24,000 V1 enclosure markers and wires that the GDS
+# lost, which the routed database did not (record 16). So this session writes no database. It writes the swaps to
+# build/flow/eco_swaps.txt, and flow/eco_apply.tcl makes them on the routed database as the router wrote it.
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] footprint.tcl]
@@ -13,10 +19,13 @@ set ::clock_tree_built 1
 load_corners_stage route
 set block [ord::get_db_block]
 
-# Pass the routed database on unchanged when ECO_REPAIR is 0
+set swap_file [file join $build_dir eco_swaps.txt]
+file delete -force $swap_file
+
+# Swap nothing when ECO_REPAIR is 0
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
-  puts "eco: ECO_REPAIR is 0, the routed database is passed on unchanged"
-  save_stage eco
+  puts "eco: ECO_REPAIR is 0, no cell is swapped"
+  close [open $swap_file w]
   exit
 }
 
@@ -47,9 +56,10 @@ report_corners eco_repaired
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
 
-# Check that the repair only swapped flavours
+# Check that the repair only swapped flavours, and write the swaps: instance, old master, new master
 set swapped 0
 set count 0
+set lines {}
 foreach inst [$block getInsts] {
   incr count
   set name [$inst getName]
@@ -62,11 +72,17 @@ foreach inst [$block getInsts] {
     if {[master_shapes $old] ne [master_shapes $new]} {
       error "eco: $name went from [$old getName] to [$new getName], whose outline or pins differ"
     }
+    lappend lines [list $name [$old getName] [$new getName]]
     incr swapped
   }
 }
 if {$count != [dict size $before]} {
   error "eco: the repair removed [expr {[dict size $before] - $count}] cells"
 }
-puts "eco: $swapped cells swapped to another threshold voltage, every one with the same outline and pins"
-save_stage eco
+set handle [open $swap_file.tmp w]
+foreach line $lines {
+  puts $handle $line
+}
+close $handle
+file rename -force $swap_file.tmp $swap_file
+puts "eco: $swapped cells swapped to another threshold voltage, every one with the same outline and pins, listed in $swap_file"
