@@ -102,8 +102,11 @@ if cmp -s "$netlist" "$work/no_reset.v"; then
     misses=$((misses + 1))
 else
     expect_failure "no reset" "" "$work/no_reset.log" scripts/gate_sim.sh reset "$work/no_reset.v"
-    # Check the binary starting values under the reset check's own pending row
-    PENDING_FILE=signoff/pending expect_failure "no reset, under the pending row" "binary starting values" \
+    # Check the binary starting values under a pending row for the reset check. signoff/pending holds no such row
+    # while the check passes, so the fault brings a row of its own.
+    printf 'gate_reset   planted row: the four-state run may fail, the binary starting values may not\n' \
+        >"$work/no_reset_pending.rows"
+    PENDING_FILE=$work/no_reset_pending.rows expect_failure "no reset, under the pending row" "binary starting values" \
         "$work/no_reset_pending.log" scripts/gate_sim.sh reset "$work/no_reset.v"
 fi
 
