@@ -157,7 +157,7 @@ route: $(BUILD)/route.odb
 # routing (flow/eco.tcl gives why). The swaps are chosen in one session and made on the routed database in a second,
 # since extraction drops the router's patches from the database that it runs on.
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_apply.tcl flow/footprint.tcl $(BACK_COMMON),repair $(ECO_REPAIR))
+	$(call stamp,$< flow/eco.tcl flow/clock_eco.tcl flow/eco_apply.tcl flow/footprint.tcl $(BACK_COMMON),repair $(ECO_REPAIR))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(LOGS)/eco.log; exit 1)

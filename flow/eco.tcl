@@ -4,8 +4,9 @@
 # incremental mode went past the machine's 47 GB twice (run r11, record 11), so slew, hold and the shift mode are
 # repaired before the detailed route (flow/grt.tcl, flow/grt_shift.tcl). What the route still leaves in setup is
 # repaired here by swapping cells on the failing paths from LVT to SLVT: the two flavours of a cell have the same
-# outline and the same pin shapes, so every wire stays as routed and only the implant in the GDS changes. The session
-# checks that, and that no cell was added or removed.
+# outline and the same pin shapes, so every wire stays as routed and only the implant in the GDS changes. Clock tree
+# cells of a late branch are swapped the same way first (flow/clock_eco.tcl). The session checks that, and that no
+# cell was added or removed.
 #
 # This session times on extracted parasitics, and extraction rewrites every net's wire in the database and drops the
 # router's patches (the small metal rectangles that give a via its end enclosure and a short wire its area): run r14's
@@ -51,8 +52,19 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end -dig
 # database); no net is routed again, since the swaps keep every pin.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+
+# First bring a late clock branch and a late SRAM clock forward by swaps of clock cells (flow/clock_eco.tcl gives
+# why), since that takes setup from the paths into the branch's registers
+source [file join [file dirname [info script]] clock_eco.tcl]
+set clock_swaps [clock_eco_repair]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_last_gasp
 report_corners eco_repaired
+if {[dict size $clock_swaps] > 0 && [sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+  puts "eco: setup repair did not win back what the clock swaps took, so they are undone"
+  clock_eco_undo $clock_swaps
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+  report_corners eco_repaired_again
+}
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
 
