@@ -217,7 +217,11 @@ pass 10, it is 59.5 ps on 2 of 28 pins, ``u_checker``'s checkpoint macros 2 and 
 macro input holds at FF by at least 42.9 ps (``runs/12_repair_before_route.rst``). On run r13's route, stopped during the
 router's pass 23, the least lead is 61.7 ps at FF (pass), every macro input holds at FF by at least 45.9 ps in the
 finishing stage, and the pending row is removed (``runs/13_south_strip_square.rst``). Like the timing figures, this
-holds for a route that is not finished.
+holds for a route that is not finished. On run r16's clean route it was 57.5 ps on 4 of 28 pins, ``u_checker``'s
+checkpoint macros 6 and 7 among them (fails), with no pending row. The ECO's clock step (``flow/clock_eco.tcl``)
+swaps the clock buffer of an SRAM that leads by less than 64 ps to SLVT, and on run r17, the signed-off database,
+the least lead is 62.4 ps at FF (pass), with every SRAM input holding at FF by at least 52.1 ps in the finishing
+stage (``runs/16_router_patches.rst``).
 
 Review of the final revision
 ============================

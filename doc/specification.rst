@@ -673,6 +673,13 @@ the targets below at the cost of insertion delay. Its targets are set at SS, on 
      - 60 ps
      - Section SRAM clock offset.
 
+The tree is built and trimmed on estimated wires. On the routed database, the ECO stage brings forward a branch
+that the route made late: in a copy or the block whose skew passes its limit less 10 ps, every clock buffer, inverter
+and clock gate whose registers all arrive in the upper half of the limit's window is swapped from LVT to SLVT, as is
+the clock buffer of an SRAM that leads the flops' mean at FF by less than 64 ps. The two flavours of a cell have
+the same outline and pins, so no wire changes. The swaps are kept only if hold still passes at both corners and the
+setup repair that follows brings setup back.
+
 Power
 =====
 

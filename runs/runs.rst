@@ -30,7 +30,11 @@ repaired by threshold-voltage swaps at global route and no padding; its route en
 holds run r15, the flow of commit 7ddeaad with the parity reset gates (RTL of commit 95614b1) from an empty build
 folder, routed without the snapshot switch; its route was stopped during pass 8 with 1,846 markers after pass 7.
 Record 15 also holds run r16, the flow of commit 77a4cdb (the strip's two blockages) from run r15's scan database,
-stopped before its shift-mode stage.
+stopped before its shift-mode stage. Record 16 takes run r16 on through its shift-mode stage and detailed route
+(flow of commit f6d86dd, routing on 14 threads), whose first sign-off run found the ECO's extraction had dropped the
+router's patches; run r17 is the ECO of commit 6ce29a9 (swaps made on the routed database, clock cells of a late
+branch swapped to SLVT) on run r16's route, with its finishing stage and sign-off. Routed figures of runs r16 and r17
+are the ECO's and the finishing stage's on extracted parasitics.
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -85,4 +89,6 @@ r15 95614b1 route, pass 7  n/a      n/a      n/a   0        1,846  n/a          
 r16 95614b1 placement      +32.2    0.0      n/a   n/a      n/a    n/a           two strip blockages, ``15_clean_checkout_run.rst``
 r16 95614b1 clock tree     -8.6     -18.4    +13.3 n/a      n/a    n/a           ``15_clean_checkout_run.rst``
 r16 95614b1 global route   -10.2    -31.4    +13.0 0        n/a    n/a           second round, stopped, ``15_clean_checkout_run.rst``
+r16 95614b1 routed, 8 pass +8.3     0.0      +6.4  0        0      n/a           ECO start, ``16_router_patches.rst``
+r17 95614b1 ECO, final     +7.8     0.0      +6.4  0        0      16,469 final  SIGNOFF PASS, ``16_router_patches.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

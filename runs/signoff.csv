@@ -10,8 +10,8 @@ urtica_ren,exceptions,18
 urtica_ren,hold_slack_ns,0.006402
 urtica_ren,max_delays_ns,7.25
 urtica_ren,period_ns,1.25
-urtica_ren,power_mw,106.04
-urtica_ren,setup_slack_ns,0.00831
+urtica_ren,power_mw,106.177
+urtica_ren,setup_slack_ns,0.007814
 urtica_ren,synth_cells,108508
 urtica_ren,timed_endpoints,40948
 urtica_ren,wire_length_um,1.25158e+06

@@ -12,7 +12,7 @@ There are two revisions. The base revision is built from `rtl/`. The final revis
 elimination, as the patches in `eco/` applied to a copy of the base RTL and bench, and keeps the base's outline,
 pins and macro places.
 
-![Base layout of run r14 (route clean by the router's count after pass 7; `make picture`): main copy blue, checker green, top level orange, macros purple, pins red](doc/images/layout.png)
+![Base layout of run r17, the signed-off database (`make picture`): main copy blue, checker green, top level orange, darker where cells are denser; macros purple, pins red](doc/images/layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the reviews
 are in `doc/design_review.rst`, and the integrator's guide is `doc/integration.rst`. `runs/` holds the run table
@@ -20,110 +20,76 @@ and the records of the runs that decided something.
 
 ## Status
 
-Neither revision is signed off.
+The base revision is signed off by `signoff`: run r17 ended `SIGNOFF PASS urtica_ren: 28 passed` (record 16,
+`runs/16_router_patches.rst`; `runs/signoff.csv` holds its figures). Its database is run r16's route (flow of
+commit f6d86dd from an empty build folder through the global route in record 15, RTL of commit 95614b1) with the
+ECO, finishing stage and sign-off of commit 6ce29a9. The project's own checks pass on it, except the clock tree's
+insertion delay (497.3 ps at SS against 450 ps), which stays open in `signoff/pending`. No `make signoff` of one
+commit has yet run from an empty build folder to that verdict: run r16 ran the stages up to the route with the flow
+of commit f6d86dd, and the ECO stage changed after it (commits d32564a and 6ce29a9).
 
 The base revision's RTL is frozen at commit ba1d076 with two later changes: `NUM_CHECKPOINTS` = 24 (commit 18266de,
 from the review of the first full pass), and a reset gate that synthesis keeps apart for each retirement map
-entry's parity bit (commit 95614b1), so that the four-state reset run resolves (record 15). The outline is the die 263.52 x 131.76 um (2:1) around the core
-259.2 x 129.6 um. Run r11 (flow of commit 6932353) routed the base to zero violations, but missed setup, hold and
-slew on it, and its post-route ECO could not reroute within the machine's memory (`runs/11_first_full_route.rst`).
-Run r12 (flow of commit 243182a) repairs before the detailed route instead, on global-route estimates calibrated
-against run r11's extraction, repairs shift-mode hold there too, and keeps the post-route ECO to threshold-voltage
-swaps, which need no new wires (`runs/12_repair_before_route.rst`). Run r12's route was stopped after the router's
-pass 10 with 605 markers, 564 of them in one 20 um square of the south strip. Run r13 (flow of commit f6ede42)
-gave the cells in that square a third free site (since removed) and ran a further repair round at
-global route (`runs/13_south_strip_square.rst`). Its router reached 381 markers after pass 10 and 45 after pass 22,
-and was stopped during pass 23, 3 h 48 min after its start, to leave time for sign-off in the session; the
-neighbourhood from x 160 to 200 um, y 0 to 22 um, still holds the last markers. Its `signoff` run, on the
-database after pass 22, passes slack in both modes at every corner (setup +15.9 ps at SS, hold +1.7 ps at FF in both modes),
-IR, power, rtl, equiv and gatesim; routing, lvs, drc and parasitics fail on the unfinished route (90 nets are
-still open, so the timing figures hold for that database only), and electrical fails on 12 slew pins at SS
-(worst 342.9 ps against 320 ps). Of the project's own checks, the four-state reset run fails from unknown flops
-through a reset that a four-state simulator cannot resolve (it passes from every flop at 0 and at 1), and the
-clock tree misses its insertion target (505.3 ps against 450 ps); the SRAM clock lead at FF (finding B4) passes on
-run r13 at 61.7 ps.
+entry's parity bit (commit 95614b1), so that the four-state reset run resolves (record 15). The outline is the die
+263.52 x 131.76 um (2:1) around the core 259.2 x 129.6 um.
 
-Run r14 (flow of commit 167bd29, `runs/14_strip_density.rst`) holds the south strip's middle below the placer's
-density target during global placement, repairs setup at global route by threshold-voltage swaps only and drops
-the padding. Its detailed route ended with the router at 0 violations after pass 7, in 1 h 36 min, and `signoff`
-on it passes slack in both modes at every corner (setup +18.4 ps at SS, hold +4.7 ps at FF), parasitics, IR and
-power. It is still SIGNOFF FAIL: `signoff`'s routing, drc and lvs checks find corner-spacing and minimum-area
-markers and 10 wires missing from the GDS on that database (first suspect: the router's per-pass snapshot switch,
-see the record), and 7 pins miss the slew limit at SS (worst 344.4 ps). Where the table below gives run r13's
-figures, run r14's are in its record.
+How it got there, by record:
 
-Run r15 (`runs/15_clean_checkout_run.rst`) ran `make signoff` from an empty build folder on the flow of commit
-7ddeaad, with the parity reset gates and with the router's per-pass snapshot switch off (it is now
-`ROUTE_SNAPSHOTS=1`). The four-state reset run passes on the synthesized netlist (108,508 cells). The global route
-ended at -1.7 ps SS setup (TNS -3.0 ps) and +14.8 ps FF hold on estimates, with no overflow, but the detailed route
-left 1,846 markers after pass 7, 98% of them in one 20 um square of the south strip (x 80 to 100 um) where the
-compare unit's logic cone landed, and it was stopped during pass 8 with no sign-off run. The snapshot switch's part
-in run r14's markers is therefore still untested. Global placement now also holds the whole strip and the cone's
-span below the target density (commit 77a4cdb), which flattens the strip at placement; its route is the next run.
+- Routing. The router's first passes were slow and stalled on M1 and M2 pin access at a few AND-OR and OR-AND
+  cells, which the flow now bars (record 09); global placement is routability-driven and the upper layers lightly
+  derated (record 10); run r11 routed clean for the first time (record 11). Later routes stalled in the south strip,
+  where the top-level logic and the compare unit's cone sit, until global placement held the whole strip to 80% of
+  its target density and the cone's span to 60% (records 13 to 15, commit 77a4cdb). Run r16's route on that
+  placement ended at 0 violations after pass 7 in 1 h 33 min on 14 threads (39,892 markers after pass 0, 8,145 after
+  pass 1), with a peak of 45.3 GB.
+- The markers that `signoff` found on clean routes since run r14 (corner spacings, V1 enclosures by M2, wires
+  missing from the GDS) came from the ECO stage, which extracted parasitics and then saved its database:
+  extraction rewrites every wire and drops the router's 237,366 patches. The ECO now chooses its swaps in one
+  session and makes them on the routed database in a second (`flow/eco_apply.tcl`, record 16). The router's
+  snapshot switch, first suspected, was off in run r16 and the markers were there all the same.
+- Timing. Repair runs before the detailed route, on global-route estimates calibrated against run r11's extraction,
+  in both modes, because the router's incremental mode cannot reroute an ECO within the machine's memory (records 11
+  and 12). The post-route ECO only swaps threshold voltages, which keep every wire.
+- Clock tree. The tree is built and trimmed on estimates. On run r16's route one branch of `u_checker` came out
+  80 ps late (skew 117.2 ps against 100 ps); the ECO now swaps the clock cells of such a branch to SLVT
+  (`flow/clock_eco.tcl`): 392 clock cells and 24 data-path cells, after which the copy's skew is 63.4 ps (record 16).
+- The four-state reset run resolves since the parity reset gates (record 15); the mutant run's new survivor from
+  that change got a test (record 15).
 
-Routing was what stood between the base and sign-off. Its first pass takes about 50 minutes on 14 threads and its
-second about 80, and earlier routes were stopped there (`runs/08_full_route_and_eco.rst`). Record 09
-(`runs/09_pin_access_cells.rst`) finds why: the router's passes 0 to 2 reroute every region that holds a marker,
-and two thirds of the first pass's markers on M1 and M2 sit on a few AND-OR and OR-AND cells whose inputs are
-single M1 fingers on neighbouring tracks (AO221x1 carries 1.43 markers an instance, most cells under 0.1), while
-spreading the same cells to two thirds of their density did not lower the count. The flow now bars those cells
-(`flow/dont_use.txt`) and maps with the area script, which keeps the starting utilization at 42.8%. Run r08 (the
-barred cells with the delay script) cut the first pass's violations from 54,857 to 33,696 and its M2 end-of-line
-keep-outs from 22,107 to 7,995. The committed flow's first run (r09) then overflowed in global routing over the
-checkpoint macro rows, where M6 is the only horizontal layer, and the router's repair iterations left -715.8 ps
-of setup before repair (`runs/10_macro_row_congestion.rst`). Global placement is now routability-driven and the
-global router derates M5 to M7 by 0.10: run r10's first global route after the clock tree overflows by 2,148
-against 10,382, and the stage ends at +16.5 ps SS setup and +2.9 ps FF hold. Run r11, the same flow from an
-empty build folder, routed the base to zero violations for the first time: seven passes in 2 h 35 min on 14
-threads (35,850, 5,890, 4,543, 93, 19, 19, 0), 3 h 22 min from an empty build folder to the clean route
-(`runs/11_first_full_route.rst`). The ECO round on that route did not finish: its repairs brought SS setup from
--23.7 to +2.3 ps and FF hold from -11.2 to +5.5 ps on extracted parasitics, but the router's incremental reroute
-of the 2,540 changed nets grows by about 1.7 GB for each 1% of the die and was killed at 49 GB twice. Record 12
-finds where run r11's misses came from: the scan enable tree, which the functional mode holds constant and the
-global-route repair therefore never saw, held 2,810 of the 2,935 slew misses; the global-route estimate put too
-little capacitance on long nets (extracted 1.07 to 1.13 times the estimate over 3 fF); and the first repair
-round's legalization shoved 448 clock cells in the south strip. With those fixed, run r12's route meets setup,
-hold and slew, but leaves the south strip's densest square unrouted after ten passes. Record 13 pads that square,
-which brings the router to 45 markers after 22 passes (run r13), but the same neighbourhood holds the last of them,
-so it needs less in it at placement.
-With `ROUTE_SNAPSHOTS=1` the router writes its database after each pass, and a route resumed from one
-(`ROUTE_RESUME`) steps the router: one incremental pass, then its repair passes, which saved two passes that repair nothing in a
-window trial.
-
-The final revision's RTL, bench and sign-off configuration exist, its bench, coverage and mutants pass in
-`signoff` on the patched RTL. With the cell list and the area script (flow of commit 2114c5e, before the placement
-change of record 10) it starts placement at 45.5% of the core against the specification's 46%, and 47.4% and 47.5%
-of the fences; placed, 119,710 cells and +26.9 ps (record 10). Its routing, views and sign-off have not been run,
-since its layout starts from the base's closing database.
+The final revision's RTL, bench and sign-off configuration exist, and its bench, coverage and mutants pass in
+`signoff` on the patched RTL. With the cell list and the area script it starts placement at 45.5% of the core
+against the specification's 46%, and 47.4% and 47.5% of the fences; placed at 3 threads on the flow of commit
+a084852, 116,096 synthesized cells and +22.0 ps (record 15). Its routing, views and sign-off have not been run; its
+layout starts from the base's closing database.
 
 ## Targets and results
 
-Figures are from run r13 of the base (flow of commit f6ede42, RTL of commit 18266de; `signoff run -j 8 --record`
-on the router's database after pass 22 of a route stopped during pass 23, extracted parasitics, unless marked) and from `signoff run --only
-bench` (coverage, mutants) on the RTL of each revision. The SRAM timing views are typical-only, so every timing
-figure that involves a macro is an estimate.
+Base figures are from run r17 (record 16): `signoff run -j 8 --record` by `make signoff` on the database of run
+r16's route with the ECO of commit 6ce29a9, extracted parasitics, and the project's own checks in the same `make
+signoff`, unless marked. Final-revision figures are from `signoff run --only bench` (coverage, mutants) on its
+patched RTL. The SRAM timing views are typical-only, so every timing figure that involves a macro is an estimate.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.25 ns | +15.9 ps (r13, route stopped during pass 23, 90 nets open; 33 cells swapped to SLVT by the ECO); +10.3 ps on run r12's route stopped after pass 10; -37.5 ps on run r11's clean route without an ECO | not run |
-| hold at FF | no violation | +1.7 ps at FF in func and in shift, +18.4 ps at SS (r13, same route) | not run |
-| slew, capacitance, fanout | no miss at any corner | 12 pins over the 320 ps slew limit at SS in both modes, worst 342.9 ps (r13, open); none on run r12's route | not run |
-| clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew 52.0 ps in `u_main`, 51.8 ps in `u_checker`, 59.5 ps over the block (pass); insertion 505.3 ps (misses); SRAM lead at least 61.7 ps at FF (pass; 59.5 ps on run r12) (r13, `scripts/clock_tree.py` with the views' SPEF) | not run |
-| port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc, constrained and clocks pass (r13) | not run |
-| modes | func and shift, full scan, clock gating | 9,253 scan flops in 8 chains, 351 clock gates; scan shift through all 8 chains passes on the routed netlist (r13); the four-state reset run passes on the synthesized netlist of commit 95614b1, from unknown flops and from every flop at 0 and at 1 (record 15; it failed from unknown flops on every earlier netlist) | 9,805 flops (synthesis) |
-| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.8% at the start, 48% routed (r13, `check_floorplan.py`, finishing stage) | same die, core, pins and macro places as the base; 45.5% at the start with the cell list and area script (record 10) |
-| separation | copies at least 5 um apart | fences 7.99 um apart, every cell inside its fence (r13, `check_floorplan.py` passes) | not run |
-| pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r13) | same ports (RTL) |
-| layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r06; r11's layer settings pass `check_floorplan.py`) | not run |
-| routing | clean | run r11: router 0 violations after 7 passes in 2 h 35 min, `signoff` routing, lvs and drc pass on 76 of 378 windows. Run r12: stopped after pass 10 with 605 markers, 564 in one 20 um square of the south strip. Run r13: 381 markers after pass 10, 45 after pass 22, stopped during pass 23 (3 h 48 min), the last in the strip between x 160 and 200 um; routing, lvs, drc and parasitics fail (open) | not run |
-| Vt mix | SLVT at most 28% of cells | 10.96% of 122,395 cells (r13) | not run |
-| static IR drop | at most 3% per rail | 2.59% on the worse rail (r13, `signoff` ir); VDD 2.59%, VSS 2.32% (r12 and r11) | not run |
-| power | from the workload | 107.1 mW on the workload at TT (r13; r12 106.9 mW, r11 106.4 mW; r06: 75.5 mW of it in the 24 macros, whose views are estimates) | not run |
+| core clock at SS (0.63 V, 100 C) | 1.25 ns | +7.8 ps setup at SS in func (`u_checker/u_fp_freelist.fetch_bypass` to `u_checker/u_rename_stage.g_entry[54].entry_q[1]`); +241.1 ps at TT, +316.2 ps at FF; shift mode +811.8 ps at SS (r17, `signoff` slack: pass) | not run |
+| hold at FF | no violation | +6.4 ps at FF, +7.5 ps at SS, +9.6 ps at TT, the same in both modes (r17, `signoff` slack: pass) | not run |
+| slew, capacitance, fanout | no miss at any corner | no pin over; worst slew 300.4 ps at SS against 320 ps, worst load 15.85 fF against 23.04 fF; neither Liberty nor the SDC limits fanout (r17, `signoff` electrical: pass) | not run |
+| clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew at SS 53.1 ps in `u_main`, 63.4 ps in `u_checker`, 73.2 ps over the block (pass); insertion 497.3 ps at SS (misses, open); SRAM clock lead at least 62.4 ps at FF (pass, finding B4) (r17, `scripts/clock_tree.py` on the views' SPEF). Before the clock ECO: 117.2 ps in `u_checker`, 127.0 ps over the block, 551.1 ps insertion, 57.5 ps lead (r16) | not run |
+| port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc, constrained and clocks pass (r17) | not run |
+| modes | func and shift, full scan, clock gating | 9,253 scan flops in 8 chains, 351 clock gates; scan shift through all 8 chains passes on the routed netlist, and the four-state reset run passes on it from unknown flops and from every flop at 0 and at 1 (r17, `scripts/gate_sim.sh`) | 9,805 flops (synthesis) |
+| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.9% at the start, 48.7% routed (r17, `check_floorplan.py`) | same die, core, pins and macro places as the base; 45.5% at the start with the cell list and area script (record 10) |
+| separation | copies at least 5 um apart | fences 7.99 um apart, every cell inside its fence (r17, `check_floorplan.py` passes) | not run |
+| pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r17) | same ports (RTL) |
+| layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r17, `check_floorplan.py` and `signoff` routing) | not run |
+| routing | clean | router 0 violations after pass 7 in 1 h 33 min on 14 threads (r16); `signoff` routing (0 rule markers, shorts and opens), lvs and drc (76 of 378 windows) pass (r17) | not run |
+| Vt mix | SLVT at most 28% of cells | 11.71% of 123,606 cells (r17, `vt_mix.py`) | not run |
+| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.32% (r17, `signoff` ir) | not run |
+| power | from the workload | 106.2 mW on the workload at TT (r17; the macros' views are estimates) | not run |
 | throughput | one group per cycle | `rename_rate_pct` 100 | `rename_rate_pct` 100, `eliminated_moves` 2,355 |
-| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor, 29 of 30 (`signoff run --only bench,mutants` on commit 7ddeaad, record 15) | 16 of 16 bench items; lines 99.76%, branches 99.02%; 29 of 30 mutants, 20 of 20 control mutants |
+| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor, 29 of 30 (r17's `signoff` run) | 16 of 16 bench items; lines 99.76%, branches 99.02%; 29 of 30 mutants, 20 of 20 control mutants |
 | mispredict restore | within 5 cycles | `restore_cycles` 4 | `restore_cycles` 4 |
 | divergence recovery | within 38 cycles | `recovery_cycles` 30 | `recovery_cycles` 30 |
-| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 102,509 synthesized, 114,514 routed, 1,773 of them clock-trim buffers (r06); 108,446 synthesized with the barred cells and the area script, 120,897 routed (r11), 122,304 routed (r12), 122,395 (r13) | 110,443 synthesized (+7.7%) before the cell list; placed with it, 119,710 (record 10) |
+| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,508 synthesized, 123,606 routed (r17, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 110,443 synthesized (+7.7%) before the cell list; 116,096 with it (record 15) |
 
 The planned 48,000 cells were the plan's first estimate; the synthesized design has about twice the cells at the
 same flop count, because ASAP7 has no wide multiplexer cell (specification, section Outline). `signoff`'s size
@@ -147,7 +113,7 @@ Python module (`$PYTHON_EXE`).
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants of the base and the bench of the final revision by `signoff`, the flow through scan stitching (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply at global placement), `signoff --early` on the stitched database, and the floorplan, Vt and cell-count checks |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
-| `make final gds` | scan stitching, clock tree, global routing with two repair rounds and hold repair in shift mode, detailed routing, the ECO (setup repair by threshold-voltage swaps only, which needs no rerouting), fill and the GDS |
+| `make final gds` | scan stitching, clock tree, global routing with two repair rounds and hold repair in shift mode, detailed routing, the ECO (threshold-voltage swaps only, which need no rerouting: the clock cells of a late branch, then setup repair; chosen on extracted parasitics and made on the routed database), fill and the GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make picture` | the layout picture above, from the final database |
 | `make signoff` | everything above, the whole `signoff` run and the project's own checks; `SIGNOFF_RECORD=--record` writes the run into `runs/signoff.csv` |
@@ -156,11 +122,11 @@ Python module (`$PYTHON_EXE`).
 | `make drop-signoff` | the final revision's `signoff` run (`signoff/urtica_ren_final.toml`, frozen to the base's ports, pins, pin order and outline) and its floorplan check against the base |
 
 Each stage saves its database in `build/flow/` and is redone only when the content of its inputs changes.
-Detailed routing runs on 14 threads (`ROUTE_THREADS`; it peaks at 44.6 GB of the machine's 47) and every other
+Detailed routing runs on 14 threads (`ROUTE_THREADS`; it peaks at 45.3 GB of the machine's 47) and every other
 stage on 12 (`FLOW_THREADS`); the counts are pinned, because a run repeats exactly only at the same count.
 `ROUTE_END_ITER=N` stops the router after N repair passes and `ECO_REPAIR=0` skips the ECO, for a first look at a
 routed database; both are part of the stages' stamps. With `ROUTE_SNAPSHOTS=1` (off by default, and part of the
-route's stamp: record 14 suspects that switch of the run r14 markers that the router did not count) the router writes
+route's stamp; record 14 suspected it of run r14's markers, which record 16 traced to the ECO's extraction) the router writes
 its database after each pass that leaves violations (`build/flow/route_passes/drt_iterN.odb`), and `make route ROUTE_RESUME=N` goes on from the database of pass N,
 for a route longer than a session: it steps the router through one incremental pass over the die, which reads the
 violations, and then the router's own repair passes from pass N+1 (pass 3 at the earliest) up to pass 40. A
@@ -182,12 +148,29 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 
 ## Known weaknesses
 
+- No single `make signoff` has run from an empty build folder to the signed-off database: run r16 ran the flow of
+  commit f6d86dd up to the route (from run r15's scan database, itself from an empty build folder), and run r17 the
+  ECO of commit 6ce29a9 on that route. The stages before the ECO are unchanged since, and the stages repeat exactly
+  at their pinned thread counts, but a clean run of the whole flow has not been seen.
 - Whether the route ends clean depends on where the south strip's densest logic lands. Run r14 routed clean after
   pass 7, and run r15, whose netlist differs by 62 cells inside the fences, left 1,846 markers after pass 7 in the
-  square where the compare unit's cone sat at 75% of the rows (record 15). Runs r12 and r13 left theirs further
-  east in the same strip. Global placement now holds the whole strip to 80% of its target density and the cone's
-  span to 60% (commit 77a4cdb), which leaves no peak in the strip at global placement, but no route of that
-  placement has run yet.
+  square where the compare unit's cone sat at 75% of the rows (record 15). With the strip held to 80% of the target
+  density and the cone's span to 60% at global placement (commit 77a4cdb), run r16 routed clean after pass 7; its
+  fullest 10 um of the strip were at 76% before the route (x 140 to 160 um), so one route is all that shows it.
+- The clock tree is built and trimmed on estimated wires, and the route can make a branch late (80 ps in run r16's
+  `u_checker`). The ECO brings such a branch forward by SLVT swaps of its clock cells, which costs setup on the
+  paths into its registers (34.9 ps in run r17, won back by 24 data-path swaps) and can do no more than the two
+  flavours' speed difference; a later branch would need the tree rebuilt and rerouted.
+- The ECO's clock step measures skew with both corners loaded in one session (latest arrivals from SS, earliest
+  from FF), not as `scripts/clock_tree.py` does, one corner a session; it keeps a 10 ps margin under each skew
+  limit and 4 ps over the SRAM lead for the difference. In run r17 its skews after the swaps matched the script's
+  at SS to 0.1 ps; its least SRAM lead, 58.3 ps from the earliest arrivals alone, read 4.1 ps under the script's
+  62.4 ps at FF.
+- The scan shift run (`scripts/gate_sim.sh shift`) finds each chain's length from the pattern's delay but does not
+  compare it with the stitched length: on run r17's netlist it measured chain 1 at 1,246 flops against the 1,247
+  that scan stitching lists (9,252 of 9,253 in all), on the routed netlist and on the fault run's copy alike. Either
+  a flop of that chain passes its input on within one clock edge in the simulation, which has no cell delays, or
+  the path skips a flop; the cause was not looked for. `signoff` times shift-mode hold on the same database at +6.4 ps at FF.
 - Each repair round at global route loses setup once its changes are legalized and routed: +15.4 ps on the
   repair's own estimate became -46.5 ps in run r13's second round, and a further round brought it to -20.0 ps
   (record 13). The cause was not found; the global router's incremental mode started before the repair changed
@@ -199,7 +182,7 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   hold path some 20 ps, which no margin at global route covers without buffering most of the block's scan inputs.
 - `ECO_REPAIR` is part of the ECO stage's stamp, so after `ECO_REPAIR=0` it has to be given to every later `make`
   of the same build (`make views` without it runs the ECO).
-- Barring the cells costs cell count: the committed flow's netlist has 108,446 cells against 102,509. With the
+- Barring the cells costs cell count: the committed flow's netlist has 108,508 cells against 102,509. With the
   delay script the same list starts placement at 45.4% of the core, over the specification's 43%, so the flow
   maps with the area script.
 - The first repair round at global route (`flow/grt.tcl`) legalizes with the clock tree's cells free, and shoved
@@ -207,9 +190,9 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   holds them, as the shift-mode round does.
 - Repair buffers on nets between a copy and the top level join the fence of their other cells, so the fence rule
   can move them away from where repair placed them (up to 89 um in run r11's ECO, record 11).
-- The clock tree misses the specification's insertion target: 517.6 ps at SS on the capped route against 450 ps,
-  because the trim delays every early gate group to the latest one. The stock tree reached about 454 ps but missed
-  both skew targets and finding B4.
+- The clock tree misses the specification's insertion target: 497.3 ps at SS on run r17 against 450 ps, because
+  the trim delays every early gate group to the latest one. The stock tree reached about 454 ps but missed both
+  skew targets and finding B4.
 - The surviving mutant of the `signoff` mutant run (the copy's `in_ready` without its busy term) cannot be
   seen at the ports: `busy` is high only while the recovery sequencer is active, and the sequencer's own term
   already holds `decode_ready` low then. It is not proved equivalent.
