@@ -236,6 +236,13 @@ nothing. The case now brings a pending row of its own (commit c562db4), and on t
 then fails as it should (``FAIL binary starting values``). That commit also carried ``runs/signoff.csv`` as run
 r16's first sign-off run had written it; run r17 wrote it again.
 
+The final revision's synthesis
+------------------------------
+
+``make drop-synth`` on commit b06eb22 (the move-elimination patches on the base RTL with the parity reset gates):
+116,353 cells in the synthesis report's design hierarchy, against 108,532 for the base in the same report (+7.2%;
+``signoff`` counts the base as 108,508). Its placement and layout were not run in this session.
+
 What is still open
 ------------------
 

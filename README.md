@@ -89,7 +89,7 @@ patched RTL. The SRAM timing views are typical-only, so every timing figure that
 | verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor, 29 of 30 (r17's `signoff` run) | 16 of 16 bench items; lines 99.76%, branches 99.02%; 29 of 30 mutants, 20 of 20 control mutants |
 | mispredict restore | within 5 cycles | `restore_cycles` 4 | `restore_cycles` 4 |
 | divergence recovery | within 38 cycles | `recovery_cycles` 30 | `recovery_cycles` 30 |
-| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,508 synthesized, 123,606 routed (r17, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 110,443 synthesized (+7.7%) before the cell list; 116,096 with it (record 15) |
+| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,508 synthesized, 123,606 routed (r17, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 116,353 synthesized on the base RTL with the parity reset gates, +7.2% on the base's 108,532 by the same count (synthesis report of `make drop-synth`, record 16); 110,443 (+7.7%) before the cell list |
 
 The planned 48,000 cells were the plan's first estimate; the synthesized design has about twice the cells at the
 same flop count, because ASAP7 has no wide multiplexer cell (specification, section Outline). `signoff`'s size
