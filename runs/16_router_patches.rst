@@ -224,7 +224,8 @@ The project's own checks in the same ``make signoff`` (``build/flow/final.odb``,
    * - ``scripts/gate_sim.sh reset`` and ``shift``
      - pass: no control output unknown after reset from unknown flops, and alike control outputs from every flop
        at 0 and at 1; all 8 chains shift. The shift run measured chain 1 at 1,246 flops against the 1,247 that
-       stitching lists (the check does not compare them; listed in the README)
+       stitching lists (the check does not compare them; a one-off walk of the netlist from ``scan_in[1]`` through the
+       SI pins reaches all 1,247 and ends at the flop that drives ``scan_out[1]``; listed in the README)
    * - ``scripts/prove_checks_fail.sh``
      - 15 fault cases caught, 0 missed
 

@@ -168,9 +168,10 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   62.4 ps at FF.
 - The scan shift run (`scripts/gate_sim.sh shift`) finds each chain's length from the pattern's delay but does not
   compare it with the stitched length: on run r17's netlist it measured chain 1 at 1,246 flops against the 1,247
-  that scan stitching lists (9,252 of 9,253 in all), on the routed netlist and on the fault run's copy alike. Either
-  a flop of that chain passes its input on within one clock edge in the simulation, which has no cell delays, or
-  the path skips a flop; the cause was not looked for. `signoff` times shift-mode hold on the same database at +6.4 ps at FF.
+  that scan stitching lists (9,252 of 9,253 in all), on the routed netlist and on the fault run's copy alike. A
+  one-off walk of that netlist from `scan_in[1]` through every SI pin reaches all 1,247 flops, and `scan_out[1]`
+  is driven from the last of them, so some flop of the chain passes its input on within one clock edge in the
+  simulation, which has no cell delays. Which pair does it was not looked for. `signoff` times shift-mode hold on the same database at +6.4 ps at FF.
 - Each repair round at global route loses setup once its changes are legalized and routed: +15.4 ps on the
   repair's own estimate became -46.5 ps in run r13's second round, and a further round brought it to -20.0 ps
   (record 13). The cause was not found; the global router's incremental mode started before the repair changed
