@@ -71,6 +71,10 @@ module gate_shift_tb;
     bit inverted;
     bit found;
     bit match;
+    int expected_length;
+    int expected_inverted;
+    string measured_polarity;
+    string listed_polarity;
 
     void'($value$plusargs("max_length=%d", max_length));
     if (max_length > LIMIT)
@@ -121,6 +125,19 @@ module gate_shift_tb;
           $display("chain %0d: %0d flops, inverting", chain, flops);
         else
           $display("chain %0d: %0d flops, non-inverting", chain, flops);
+        // Compare with the length and polarity that scan stitching lists for the chain
+        if (!$value$plusargs($sformatf("expect_%0d=%%d", chain), expected_length)
+            || !$value$plusargs($sformatf("expect_inverted_%0d=%%d", chain), expected_inverted)) begin
+          failures++;
+          $display("FAIL chain %0d: no listed length or polarity (+expect_%0d, +expect_inverted_%0d)",
+                   chain, chain, chain);
+        end else if (flops != expected_length || inverted != expected_inverted[0]) begin
+          failures++;
+          measured_polarity = inverted ? "inverting" : "non-inverting";
+          listed_polarity = expected_inverted[0] ? "inverting" : "non-inverting";
+          $display("FAIL chain %0d: %0d flops, %0s measured; %0d flops, %0s listed", chain, flops,
+                   measured_polarity, expected_length, listed_polarity);
+        end
       end else begin
         failures++;
         $display("FAIL chain %0d: the pattern never reached scan_out[%0d] within %0d cycles", chain, chain, max_length);

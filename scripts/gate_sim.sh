@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/gate_sim.sh reset|shift NETLIST|DATABASE [plusargs]"
+usage="usage: [SCAN_CHAINS=LIST] [GATE_WORK=FOLDER] scripts/gate_sim.sh reset|shift NETLIST|DATABASE [plusargs]"
 mode=${1:?$usage}
 netlist=${2:?$usage}
 shift 2
@@ -16,8 +16,29 @@ esac
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 [ -d "$kit" ] || { echo "FAIL: no cell models at $kit"; exit 1; }
 name=$(basename "$netlist")
-work=build/checks/gate_${mode}_${name%.*}
+work=${GATE_WORK:-build/checks/gate_${mode}_${name%.*}}
 mkdir -p "$work"
+
+# Scan shift: each chain's length and polarity as stitching lists them, by default from the
+# list beside the database or netlist, for the bench to compare with what it measures
+plusargs=()
+if [ "$mode" = shift ]; then
+    chains=${SCAN_CHAINS:-$(dirname "$netlist")/scan_chains.txt}
+    [ -f "$chains" ] || { echo "FAIL: no chain list at $chains"; exit 1; }
+    expected=$(awk '/^#/ || NF == 0 {next}
+                    NF != 4 || $1 !~ /^[0-7]$/ || $4 !~ /^[01]$/ {bad = 1; next}
+                    {count[$1]++; last[$1] = $4}
+                    END {
+                        if (bad) exit 1
+                        for (c = 0; c < 8; c++) {
+                            if (!(c in count)) exit 1
+                            printf "+expect_%d=%d +expect_inverted_%d=%d ", c, count[c], c, last[c]
+                        }
+                    }' "$chains") \
+        || { echo "FAIL: $chains does not list 8 chains in rows of chain, position, instance and inversion"; exit 1; }
+    read -ra plusargs <<<"$expected"
+    echo "gate shift: listed chains from $chains: ${plusargs[*]}"
+fi
 
 # Write a database out as a netlist, without its physical-only cells
 if [[ $netlist == *.odb ]]; then
@@ -31,13 +52,17 @@ fi
 
 # Derive LVT and SLVT models from the kit's RVT ones
 # The kit ships its behavioural models for RVT only, and the cells of one function are
-# alike in every flavour, so the copies differ from the kit's files only in the cell names
-# and in an optional starting value for the flops and latches.
+# alike in every flavour, so the copies differ from the kit's files only in the cell names,
+# in an optional starting value for the flops and latches, and in a 20 ps delay on each
+# flip-flop's output. Without SDF every cell switches in zero time, and a flop whose clock
+# passes fewer buffers of the clock tree then updates its output within the same time step
+# as a later-clocked neighbour samples it, which shortened one scan chain by a flop.
 models=()
 for source in "$kit"/asap7sc7p5t_*_RVT_*.v; do
     for flavour in R L SL; do
         target=$work/$(basename "$source" .v)_$flavour.v
         sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+            -e '/^module \(DFF\|SDF\)/,/^endmodule/ s/^\tbuf (\(QN\?\), /\tbuf #(0.02) (\1, /' \
             -e '/^primitive altos_\w* (q, v, /,/^endprimitive/ s/^\ttable$/`ifdef GATE_POWER_UP\n\tinitial q = `GATE_POWER_UP;\n`endif\n&/' \
             "$source" >"$target"
         models+=("$target")
@@ -81,7 +106,7 @@ for power_up in "${power_ups[@]}"; do
 
     # Run
     start=$(date +%s)
-    timeout 1800 vvp -n "$work/sim$suffix.vvp" "$@" | tee "$work/run$suffix.log"
+    timeout 1800 vvp -n "$work/sim$suffix.vvp" "${plusargs[@]}" "$@" | tee "$work/run$suffix.log"
     status=${PIPESTATUS[0]}
     echo "ran in $(( $(date +%s) - start )) s"
     if [ $status -ne 0 ] || ! grep -q "^$verdict PASS" "$work/run$suffix.log"; then

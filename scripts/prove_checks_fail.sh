@@ -110,10 +110,16 @@ else
         "$work/no_reset_pending.log" scripts/gate_sim.sh reset "$work/no_reset.v"
 fi
 
-# Scan shift with the first scan data input tied low
+# Scan shift with the first scan data input tied low, and with a chain list that holds one flop fewer
 if [ -n "$stitched" ]; then
+    chains=$(dirname "$start")/scan_chains.txt
     sed "0,/\.SI(\([^)]*\))/s//.SI(1'b0)/" "$stitched" >"$work/broken_chain.v"
+    export SCAN_CHAINS=$chains
     expect_failure "broken chain" "chain" "$work/broken_chain.log" scripts/gate_sim.sh shift "$work/broken_chain.v"
+    awk '!/^#/ && $1 == 1 && !dropped {dropped = 1; next} {print}' "$chains" >"$work/short_list.txt"
+    export SCAN_CHAINS=$work/short_list.txt
+    expect_failure "chain list one flop short" "chain 1" "$work/short_list.log" scripts/gate_sim.sh shift "$stitched"
+    unset SCAN_CHAINS
 fi
 
 # ECO footprint comparison on two sizes of one cell
