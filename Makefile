@@ -263,10 +263,24 @@ DROP_FLOW := $(MAKE) BUILD=$(BUILD)/final_revision RTL_DIR=$(DROP)/src/rtl FLOW_
 drop-synth drop-place drop-grt drop-final drop-gds drop-views: drop-src
 	$(DROP_FLOW) $(patsubst drop-%,%,$@)
 
+# The final revision's own checks are the base's, on its own database, views and chain list, with the floorplan
+# held to the base's database as well
+DROP_BUILD := $(BUILD)/final_revision
+DROP_OWN_CHECKS := \
+  "openroad -no_splash -exit -python scripts/check_floorplan.py $(DROP_BUILD)/final.odb --scan stitched --start $(DROP_BUILD)/scan.odb --base $(BUILD)/final.odb --revision final" \
+  "openroad -no_splash -exit -python scripts/vt_mix.py $(DROP_BUILD)/final.odb" \
+  "openroad -no_splash -exit -python scripts/cell_count.py $(DROP_BUILD)/final.odb" \
+  "openroad -no_splash -exit -python scripts/clock_tree.py $(DROP_BUILD)/final.odb --corner slow --spef-dir $(DROP_BUILD)/views --max-copy-skew 100 --max-block-skew 120 --max-insertion 450" \
+  "openroad -no_splash -exit -python scripts/clock_tree.py $(DROP_BUILD)/final.odb --corner fast --spef-dir $(DROP_BUILD)/views --macro-early 60" \
+  "GATE_WORK=build/checks/drop_gate_reset scripts/gate_sim.sh reset $(DROP_BUILD)/final.odb" \
+  "GATE_WORK=build/checks/drop_gate_shift scripts/gate_sim.sh shift $(DROP_BUILD)/final.odb"
+
 drop-signoff: drop-gds
 	@mkdir -p build/signoff
-	-signoff run signoff/urtica_ren_final.toml -j 8 --out build/signoff/urtica_ren_final > build/signoff/urtica_ren_final.log 2>&1; \
+	-signoff run signoff/urtica_ren_final.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/urtica_ren_final > build/signoff/urtica_ren_final.log 2>&1; \
 	  tail -40 build/signoff/urtica_ren_final.log
-	openroad -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/final_revision/final.odb --scan stitched \
-	  --start $(BUILD)/final_revision/scan.odb --base $(BUILD)/final.odb --revision final
-	grep -q "SIGNOFF PASS" build/signoff/urtica_ren_final.log
+	$(MAKE) drop-views
+	@failed=0; for check in $(DROP_OWN_CHECKS); do \
+	  echo "own check: $$check"; \
+	  if sh -c "$$check"; then echo "own check passed"; else echo "OWN CHECK FAILED: $$check"; failed=1; fi; \
+	done; grep -q "SIGNOFF PASS" build/signoff/urtica_ren_final.log || failed=1; exit $$failed
