@@ -769,6 +769,12 @@ allocation pointer, in allocation order. Reclaiming a checkpoint clears the refe
 so a reused ID never removes the entry of an older move. An 8 x 8 age matrix orders the entries. The rename
 decision uses only the valid bits at the start of the cycle, so no tag compare enters it.
 
+Each entry's tag and reference sit behind a clock gate. The gates open from registered state only: outside the walk,
+the lowest invalid entry; during the walk, the two entries at the walk count, which are invalid then because the
+walk fills the cleared table in order. An entry whose gate opens without a write loads a value that is never read,
+since an entry's tag and reference are read only while it is valid. The move decision and the walk's 32 compares
+therefore stay off the gates' enables, which have the setup time of a clock gate to meet.
+
 The table is not parity protected. An upset in one copy's table changes the tags that the copy frees, and the
 difference shows at the dispatch pins when a freed tag is given out again, where the compare catches it.
 
@@ -859,6 +865,12 @@ the walk as well. A reset runs the same walk on the reset map, which has no dupl
 The integer free list receives every tag that no register holds, 96 plus the number of duplicates, up to 104 in
 18 rows (17 full rows and one of 2 tags). Each list has its own macro and the integer list starts two cycles ahead
 of the FP list, so the 18 integer rows end in m+25 with the 16 FP rows and ``recovery_cycles`` stays 30.
+
+A fill writes whole rows until the last free tag has been gathered, and then the rest as one partial row. Whether
+a cycle's gather takes the last free tag is decided without marking the gathered tags into the mask first: the
+gather reads two chunks of eight tags, so it takes the last free tag exactly when every other chunk is full and
+its two chunks hold at most the eight tags it takes. Which other chunks are full is worked out from the registered
+rebuild mask for each chunk the gather may read, beside the gather, which then only selects one of them.
 
 An eliminated move needs no execution, so it could reach the head of the reorder buffer within a cycle or two. It
 is still bound by the rule of the interface specification, section Retire, that an op taken at dispatch in cycle t

@@ -190,13 +190,14 @@
  
    assign scan_go = filling && tail_left <= 4'd5 && !scan_chunk[4];
  
-@@ -304,8 +306,13 @@
+@@ -304,8 +306,14 @@
      candidate_any = candidate_count != 4'd0;
    end
  
-+  // The fill ends with the write that leaves no taken tag behind.
++  // The fill ends with the write that leaves no taken tag behind. With every tag taken no chunk holds a
++  // free tag, so nothing is gathered in that cycle and the gather needs no term here.
 +  assign all_taken = &mapped;
-+  assign fill_done = filling && all_taken && tail_left == 4'd0 && !candidate_any;
++  assign fill_done = filling && all_taken && tail_left == 4'd0;
 +
    // count the tags the next row write takes
    logic [2:0] tail_sum;
@@ -204,12 +205,33 @@
    logic [2:0] tail_position_next;
    logic [3:0] combined_next;
    logic [2:0] write_count_next;
-@@ -313,12 +320,13 @@
-   assign tail_sum = tail_position + write_count;
+@@ -314,11 +322,34 @@
    assign tail_position_next = (tail_sum == 3'd6) ? 3'd0 : tail_sum;
    assign combined_next = tail_left + candidate_count;
-+  assign all_taken_next = &(mapped | taken_mask);
  
++  // The gather marks its taken tags in the two chunks that it reads, so the mask is complete after it
++  // exactly when every other chunk is full and those two held no more than the eight tags it takes. Which
++  // other chunks are full is worked out for each chunk the gather may read, from the registered mask
++  // beside the gather, so that the late gather only selects one of them and compares its count.
++  logic [15:0] chunk_full;
++  logic [15:0] others_full;
++
++  always_comb begin
++    for (int c = 0; c < 16; c++) begin
++      chunk_full[c] = &mapped[8*c +: 8];
++    end
++    for (int c = 0; c < 16; c++) begin
++      others_full[c] = 1'b1;
++      for (int d = 0; d < 16; d++) begin
++        if (d != c && d != c + 1) begin
++          others_full[c] = others_full[c] && chunk_full[d];
++        end
++      end
++    end
++  end
++
++  assign all_taken_next = (scan_go && scan_found) ? others_full[scan_select] && scan_total <= 5'd8 : all_taken;
++
    always_comb begin
      if (fill_done) begin
        write_count_next = '0;
@@ -219,7 +241,7 @@
      end else if (combined_next < 4'(3'd6 - tail_position_next)) begin
        write_count_next = 3'(combined_next);
      end else begin
-@@ -519,7 +527,6 @@
+@@ -519,7 +550,6 @@
        staged_count <= candidate_count;
        write_count <= write_count_next;
  
@@ -227,7 +249,7 @@
        if (fill_done) begin
          mode <= MODE_RUN;
          tail_count <= '0;
-@@ -586,8 +593,6 @@
+@@ -586,8 +616,6 @@
    end
  
    // mark arriving quarters, and the tags taken by the fill
@@ -824,7 +846,7 @@
  );
  
    logic [7:0] entry [64];
-@@ -151,6 +152,11 @@
+@@ -172,6 +173,11 @@
      end
    end
  
@@ -838,7 +860,7 @@
      assign stream_entry[8*j +: 8] = entry[{stream_index, 4'(j)}];
 --- /dev/null
 +++ b/rtl/urn_shared_tags.sv
-@@ -0,0 +1,261 @@
+@@ -0,0 +1,279 @@
 +// Shared-tag table
 +
 +module urn_shared_tags #(
@@ -1014,6 +1036,24 @@
 +    end
 +  end
 +
++  // open the entries that can be written
++  // An entry's tag and branch are read only while the entry is valid, so its clock may run in any cycle
++  // in which it stays invalid. The gates therefore open from registered state alone: the first free entry
++  // outside the walk, and the two entries at the walk count during it, which are invalid then since the
++  // walk fills the entries in order from a cleared table. The moves and the walk's compares stay off the
++  // gates' enables.
++  logic [7:0] entry_open;
++
++  always_comb begin
++    for (int i = 0; i < 8; i++) begin
++      if (walking) begin
++        entry_open[i] = walk_count == 4'(i) || walk_count + 4'd1 == 4'(i);
++      end else begin
++        entry_open[i] = !entry_valid[i] && &(entry_valid | ~8'((1 << i) - 1));
++      end
++    end
++  end
++
 +  // update the entries
 +  logic clear;
 +
@@ -1043,7 +1083,7 @@
 +
 +    urn_clock_gate u_entry_gate (
 +      .clk         (clk),
-+      .enable      (first_write[i] || second_write[i]),
++      .enable      (entry_open[i]),
 +      .test_enable (test_enable),
 +      .gated_clk   (entry_clk)
 +    );
