@@ -920,6 +920,10 @@ The patched RTL, synthesized with the base revision's synthesis settings, has th
 The final revision has 7.2% more cells than the base, against the 8% planned, and its cell area grows from
 13,452 um² to 14,368 um² (macros included).
 
+With the flow's later synthesis settings (the barred cells of the flow's cell list), the base synthesizes to
+108,508 cells and the final revision, with the shared-tag gates and the fill end of section Lockstep and recovery,
+to 115,681 (+6.6%), counted by the project's cell count script on each netlist (records 16 and 18).
+
 Test list
 ---------
 

@@ -34,7 +34,13 @@ stopped before its shift-mode stage. Record 16 takes run r16 on through its shif
 (flow of commit f6d86dd, routing on 14 threads), whose first sign-off run found the ECO's extraction had dropped the
 router's patches; run r17 is the ECO of commit 6ce29a9 (swaps made on the routed database, clock cells of a late
 branch swapped to SLVT) on run r16's route, with its finishing stage and sign-off. Routed figures of runs r16 and r17
-are the ECO's and the finishing stage's on extracted parasitics.
+are the ECO's and the finishing stage's on extracted parasitics. Record 17 holds run r18, ``make signoff`` of commit
+297e36c from an empty build folder, lost with the machine in its detailed route, and run r20, ``make signoff`` of
+commit d56c6a4 from an empty build folder on a new machine. Record 18 holds the final revision's layout runs: run
+r19 (patches of commit abd6ec5, flow of commit 297e36c, 12 threads) to the first repair round at global route, lost
+with the machine; runs r21 (an uncommitted version of commit 9211a7a's free-list change) and r22 (commit 9211a7a),
+placed on 4 threads beside run r20. The final revision's RTL column names the commit of its patches; its slack and
+area are from its stages' own reports.
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -91,4 +97,11 @@ r16 95614b1 clock tree     -8.6     -18.4    +13.3 n/a      n/a    n/a          
 r16 95614b1 global route   -10.2    -31.4    +13.0 0        n/a    n/a           second round, stopped, ``15_clean_checkout_run.rst``
 r16 95614b1 routed, 8 pass +8.3     0.0      +6.4  0        0      n/a           ECO start, ``16_router_patches.rst``
 r17 95614b1 ECO, final     +7.8     0.0      +6.4  0        0      16,469 final  SIGNOFF PASS, ``16_router_patches.rst``
+r18 95614b1 route, pass 0  n/a      n/a      n/a   0        39,892 n/a           lost with the machine, ``17_closing_run.rst``
+r19 abd6ec5 placement      -2.1     n/a      n/a   n/a      n/a    16,104 placed final revision, ``18_final_revision_timing.rst``
+r19 abd6ec5 clock tree     -35.2    n/a      n/a   n/a      n/a    n/a           final revision, ``18_final_revision_timing.rst``
+r19 abd6ec5 global route   -94.8    -4,214.7 +12.8 0        n/a    n/a           first round, lost, ``18_final_revision_timing.rst``
+r21 (none)  placement      +23.5    0.0      n/a   n/a      n/a    16,321 placed adder tree, 4 threads, ``18_final_revision_timing.rst``
+r22 9211a7a placement      +13.5    0.0      n/a   n/a      n/a    16,048 placed 4 threads, ``18_final_revision_timing.rst``
+r22 9211a7a clock tree     -6.1     -32.3    +0.7  n/a      n/a    n/a           4 threads, ``18_final_revision_timing.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

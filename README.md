@@ -57,10 +57,13 @@ How it got there, by record:
   that change got a test (record 15).
 
 The final revision's RTL, bench and sign-off configuration exist, and its bench, coverage and mutants pass in
-`signoff` on the patched RTL. With the cell list and the area script it starts placement at 45.5% of the core
-against the specification's 46%, and 47.4% and 47.5% of the fences; placed at 3 threads on the flow of commit
-a084852, 116,096 synthesized cells and +22.0 ps (record 15). Its routing, views and sign-off have not been run; its
-layout starts from the base's closing database.
+`signoff` on the patched RTL. Its layout runs the base's flow scripts unchanged on the patched RTL, so its die,
+core, fences, pins, macro places and grid are the base's. Its first run to global route (run r19) missed setup at
+SS by 94.8 ps on two paths that the patches had lengthened, the shared-tag entries' clock gate enables and the
+free lists' fill end; commit 9211a7a takes both off those paths (record 18). Placed on 4 threads after that (run
+r22), it has 115,681 synthesized cells (+6.6% on the base) at 48% of the core and +13.5 ps of slack, on the fill
+gather that is the base's worst placed path too. Its clock tree, routing, views and sign-off have not been run to
+the end.
 
 ## Targets and results
 
@@ -71,13 +74,13 @@ patched RTL. The SRAM timing views are typical-only, so every timing figure that
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.25 ns | +7.8 ps setup at SS in func (`u_checker/u_fp_freelist.fetch_bypass` to `u_checker/u_rename_stage.g_entry[54].entry_q[1]`); +241.1 ps at TT, +316.2 ps at FF; shift mode +811.8 ps at SS (r17, `signoff` slack: pass) | not run |
+| core clock at SS (0.63 V, 100 C) | 1.25 ns | +7.8 ps setup at SS in func (`u_checker/u_fp_freelist.fetch_bypass` to `u_checker/u_rename_stage.g_entry[54].entry_q[1]`); +241.1 ps at TT, +316.2 ps at FF; shift mode +811.8 ps at SS (r17, `signoff` slack: pass) | placed at 4 threads: +13.5 ps with ideal clocks (run r22, commit 9211a7a, record 18); not routed |
 | hold at FF | no violation | +6.4 ps at FF, +7.5 ps at SS, +9.6 ps at TT, the same in both modes (r17, `signoff` slack: pass) | not run |
 | slew, capacitance, fanout | no miss at any corner | no pin over; worst slew 300.4 ps at SS against 320 ps, worst load 15.85 fF against 23.04 fF; neither Liberty nor the SDC limits fanout (r17, `signoff` electrical: pass) | not run |
 | clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew at SS 53.1 ps in `u_main`, 63.4 ps in `u_checker`, 73.2 ps over the block (pass); insertion 497.3 ps at SS (misses, open); SRAM clock lead at least 62.4 ps at FF (pass, finding B4) (r17, `scripts/clock_tree.py` on the views' SPEF). Before the clock ECO: 117.2 ps in `u_checker`, 127.0 ps over the block, 551.1 ps insertion, 57.5 ps lead (r16) | not run |
 | port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc, constrained and clocks pass (r17) | not run |
 | modes | func and shift, full scan, clock gating | 9,253 scan flops in 8 chains, 351 clock gates; scan shift through all 8 chains passes on the routed netlist, and the four-state reset run passes on it from unknown flops and from every flop at 0 and at 1 (r17, `scripts/gate_sim.sh`) | 9,805 flops (synthesis) |
-| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.9% at the start, 48.7% routed (r17, `check_floorplan.py`) | same die, core, pins and macro places as the base; 45.5% at the start with the cell list and area script (record 10) |
+| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.9% at the start, 48.7% routed (r17, `check_floorplan.py`) | same die, core, pins and macro places as the base (same flow scripts); 48% of the core placed (run r22, 4 threads, record 18) |
 | separation | copies at least 5 um apart | fences 7.99 um apart, every cell inside its fence (r17, `check_floorplan.py` passes) | not run |
 | pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r17) | same ports (RTL) |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r17, `check_floorplan.py` and `signoff` routing) | not run |
@@ -86,10 +89,10 @@ patched RTL. The SRAM timing views are typical-only, so every timing figure that
 | static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.32% (r17, `signoff` ir) | not run |
 | power | from the workload | 106.2 mW on the workload at TT (r17; the macros' views are estimates) | not run |
 | throughput | one group per cycle | `rename_rate_pct` 100 | `rename_rate_pct` 100, `eliminated_moves` 2,355 |
-| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor, 29 of 30 (r17's `signoff` run) | 16 of 16 bench items; lines 99.76%, branches 99.02%; 29 of 30 mutants, 20 of 20 control mutants |
+| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor, 29 of 30 (r17's `signoff` run) | 16 of 16 bench items; lines 99.76%, branches 99.36%; 29 of 30 mutants, 20 of 20 control mutants (commit 9211a7a, record 18) |
 | mispredict restore | within 5 cycles | `restore_cycles` 4 | `restore_cycles` 4 |
 | divergence recovery | within 38 cycles | `recovery_cycles` 30 | `recovery_cycles` 30 |
-| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,508 synthesized, 123,606 routed (r17, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 116,353 synthesized on the base RTL with the parity reset gates, +7.2% on the base's 108,532 by the same count (synthesis report of `make drop-synth`, record 16); 110,443 (+7.7%) before the cell list |
+| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,508 synthesized, 123,606 routed (r17, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 115,681 synthesized, +6.6% on the base's 108,508 by the same script (`cell_count.py`, commit 9211a7a, record 18); 110,443 (+7.7%) before the cell list |
 
 The planned 48,000 cells were the plan's first estimate; the synthesized design has about twice the cells at the
 same flop count, because ASAP7 has no wide multiplexer cell (specification, section Outline). `signoff`'s size
