@@ -118,6 +118,20 @@ Run r22's clock tree (``make cts`` of the final revision's build on 4 threads, t
 -6.1 ps (TNS -32.3 ps), SS hold -17.4 ps (TNS -87.1 ps), FF hold +0.7 ps, against run r20's -8.6 ps (TNS -18.4 ps),
 +6.4 ps and +13.3 ps for the base. Hold is repaired at global route in both.
 
+Its global route on 4 threads, before the first repair round (the stage's own report): SS setup -179.7 ps (TNS
+-130,222.5 ps), SS hold -40.2 ps, FF hold -29.9 ps, against run r20's -156.2 ps (TNS -35,205.5 ps), -71.7 ps and
+-73.4 ps for the base. The stage was stopped in its repair when run r20's detailed route started, since the route
+needs the machine's memory, and it saved no database. Its worst setup is 23.5 ps behind the base's, but its TNS is
+3.7 times the base's: more endpoints fail before repair than in the base, which placement's figures did not show.
+The stage's end-point list (5 per group) names ``u_checker/u_output_queue.g_entry[0,1].entry_q[48]``, ``[62]`` and
+``[55]`` (-179.7 to -159.6 ps), where the base's worst before repair are ``u_main/u_retire_map.parity_error``
+(-156.2 ps), ``u_main/u_int_freelist.first_held[3]`` and ``u_main/u_fp_freelist.mapped`` bits. By the output queue's
+packing (lane valid bits, then the twelve 7-bit source tags), bits 48, 55 and 62 are bit 2 of lane 2's three source
+tags: the in-group forwarding into later lanes' sources, which in the final revision can carry an eliminated move's
+tag, itself read from the map by the move's source (the new path of the specification's section Rename stage,
+estimated there at 565 ps). The paths themselves were not reported before the stage was stopped. Global-route usage is the base's within 1.3 points on every layer (M2 63.9% against 63.3%, M3 61.4%
+against 60.1%), with no overflow in either.
+
 What is open
 ------------
 

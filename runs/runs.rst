@@ -104,4 +104,5 @@ r19 abd6ec5 global route   -94.8    -4,214.7 +12.8 0        n/a    n/a          
 r21 (none)  placement      +23.5    0.0      n/a   n/a      n/a    16,321 placed adder tree, 4 threads, ``18_final_revision_timing.rst``
 r22 9211a7a placement      +13.5    0.0      n/a   n/a      n/a    16,048 placed 4 threads, ``18_final_revision_timing.rst``
 r22 9211a7a clock tree     -6.1     -32.3    +0.7  n/a      n/a    n/a           4 threads, ``18_final_revision_timing.rst``
+r22 9211a7a global route   -179.7   -130,222 -29.9 n/a      n/a    n/a           before repair, stopped, ``18_final_revision_timing.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

@@ -1,0 +1,54 @@
+Record 17: the base's closing run from an empty build folder
+============================================================
+
+The base's signed-off database (run r17, record 16) came from two runs of two flow commits. The closing run is
+``make signoff SIGNOFF_RECORD=--record`` of one commit in a clean clone with an empty build folder: every stage, the
+whole ``signoff`` run and the project's own checks in one command.
+
+Run r18: lost in the detailed route
+-----------------------------------
+
+Run r18 was ``make signoff SIGNOFF_RECORD=--record`` in a clean clone of commit 297e36c (fast-forwarded during its
+synthesis to commit 4b217ef, which changed only the scan-shift check and its failure case). Its stages repeated run
+r16's figures: placement 15,099 um² (45%) at +32.2 ps, clock tree SS setup -8.6 ps and SS hold +6.4 ps, and 39,892
+markers after the router's pass 0 (run r16: 39,892). The machine was replaced during the detailed route, and the
+build folder went with it.
+
+Run r20
+-------
+
+``make signoff SIGNOFF_RECORD=--record`` in a clean clone of commit d56c6a4 on the new machine, build folder a new
+empty folder, started at 02:38 UTC. Commit d56c6a4 differs from run r17's flow (commit 6ce29a9) in documents, the
+own checks' scripts and the final revision's make targets; the RTL is commit 95614b1's. The final revision's runs
+r21 and r22 (record 18) and a CI run ran beside its stages before the detailed route, and nothing beside the route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - Run r20
+     - Run r16 (records 15 and 16)
+   * - Placement
+     - 15,099 um² (45%), +32.2 ps
+     - 15,099 um² (45%), +32.2 ps
+   * - Clock tree
+     - SS setup -8.6 ps (TNS -18.4 ps), SS hold +6.4 ps, FF hold +13.3 ps
+     - -8.6 ps (TNS -18.4 ps), FF hold +13.3 ps
+   * - Global route, before repair
+     - SS setup -156.2 ps (TNS -35,205.5 ps), SS hold -71.7 ps, FF hold -73.4 ps
+     - not recorded
+   * - Global route, first repair round
+     - SS setup -24.8 ps (TNS -58.0 ps), FF hold +11.6 ps
+     - not recorded in the runs table
+   * - Global route, second round
+     - SS setup -10.2 ps (TNS -31.4 ps), FF hold +13.0 ps
+     - -10.2 ps (TNS -31.4 ps), FF hold +13.0 ps
+   * - Shift-mode stage
+     - shift-mode hold +26.5 ps at SS, +15.3 ps at FF after repair
+     - (record 16)
+
+The stages' ends, from their databases' times: synthesis 5 min 19 s, floorplan to placement 8 min 19 s, scan
+stitching 2 min 20 s, clock tree 31 min, the first global-route round 1 h 15 min 51 s (the log stood at the slow
+corner's report line after ``repair_design``'s changes were legalized and routed again for some 50 minutes), the second round 9 min 42 s and
+the shift-mode stage 2 min 40 s. The detailed route started at 04:53:50.

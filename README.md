@@ -25,8 +25,11 @@ The base revision is signed off by `signoff`: run r17 ended `SIGNOFF PASS urtica
 commit f6d86dd from an empty build folder through the global route in record 15, RTL of commit 95614b1) with the
 ECO, finishing stage and sign-off of commit 6ce29a9. The project's own checks pass on it, except the clock tree's
 insertion delay (497.3 ps at SS against 450 ps), which stays open in `signoff/pending`. No `make signoff` of one
-commit has yet run from an empty build folder to that verdict: run r16 ran the stages up to the route with the flow
-of commit f6d86dd, and the ECO stage changed after it (commits d32564a and 6ce29a9).
+commit has yet run from an empty build folder to that verdict. The closing run r20 (`make signoff` of commit
+d56c6a4 from an empty build folder, record 17) repeated run r16's figures stage by stage through the detailed
+route, on a machine whose router passes took about twice as long as run r16's; its ECO, finishing stage,
+`signoff` run and own checks had not run when this was written. Run r18, the same from commit 297e36c, was lost
+with its machine during the route.
 
 The base revision's RTL is frozen at commit ba1d076 with two later changes: `NUM_CHECKPOINTS` = 24 (commit 18266de,
 from the review of the first full pass), and a reset gate that synthesis keeps apart for each retirement map
@@ -153,8 +156,11 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 
 - No single `make signoff` has run from an empty build folder to the signed-off database: run r16 ran the flow of
   commit f6d86dd up to the route (from run r15's scan database, itself from an empty build folder), and run r17 the
-  ECO of commit 6ce29a9 on that route. The stages before the ECO are unchanged since, and the stages repeat exactly
-  at their pinned thread counts, but a clean run of the whole flow has not been seen.
+  ECO of commit 6ce29a9 on that route. Run r20 (record 17), from an empty build folder, repeated run r16's figures
+  at every stage through the detailed route, but its ECO and sign-off have not run yet.
+- On the machine of run r20 the whole `make signoff` takes longer than a working session: its stages before the
+  route took 2 h 15 min and each router pass about twice run r16's time (pass 0 39 min 24 s against 18 min 33 s,
+  with the same 39,892 markers). The content stamps let a later `make signoff` go on from the last finished stage.
 - Whether the route ends clean depends on where the south strip's densest logic lands. Run r14 routed clean after
   pass 7, and run r15, whose netlist differs by 62 cells inside the fences, left 1,846 markers after pass 7 in the
   square where the compare unit's cone sat at 75% of the rows (record 15). With the strip held to 80% of the target
@@ -169,12 +175,13 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   limit and 4 ps over the SRAM lead for the difference. In run r17 its skews after the swaps matched the script's
   at SS to 0.1 ps; its least SRAM lead, 58.3 ps from the earliest arrivals alone, read 4.1 ps under the script's
   62.4 ps at FF.
-- The scan shift run (`scripts/gate_sim.sh shift`) finds each chain's length from the pattern's delay but does not
-  compare it with the stitched length: on run r17's netlist it measured chain 1 at 1,246 flops against the 1,247
-  that scan stitching lists (9,252 of 9,253 in all), on the routed netlist and on the fault run's copy alike. A
-  one-off walk of that netlist from `scan_in[1]` through every SI pin reaches all 1,247 flops, and `scan_out[1]`
-  is driven from the last of them, so some flop of the chain passes its input on within one clock edge in the
-  simulation, which has no cell delays. Which pair does it was not looked for. `signoff` times shift-mode hold on the same database at +6.4 ps at FF.
+- The scan shift run (`scripts/gate_sim.sh shift`) simulates the netlist without cell delays, except a 20 ps delay
+  that it gives every flip-flop's output in its derived models (commit 4b217ef). Without it, one flop of chain 1
+  passed its input on within the same clock edge, and the run measured that chain at 1,246 flops against the
+  1,247 that scan stitching lists. With it, each chain's measured length and polarity are compared with the list
+  that scan stitching writes, and on run r17's routed netlist all eight chains matched (9,253 flops). The delay
+  stands in for the cells' clock-to-output time; the shift run does not check shift-mode timing, which `signoff`
+  does.
 - Each repair round at global route loses setup once its changes are legalized and routed: +15.4 ps on the
   repair's own estimate became -46.5 ps in run r13's second round, and a further round brought it to -20.0 ps
   (record 13). The cause was not found; the global router's incremental mode started before the repair changed
