@@ -52,3 +52,70 @@ The stages' ends, from their databases' times: synthesis 5 min 19 s, floorplan t
 stitching 2 min 20 s, clock tree 31 min, the first global-route round 1 h 15 min 51 s (the log stood at the slow
 corner's report line after ``repair_design``'s changes were legalized and routed again for some 50 minutes), the second round 9 min 42 s and
 the shift-mode stage 2 min 40 s. The detailed route started at 04:53:50.
+
+The detailed route ended clean after pass 7, with every pass's marker count equal to run r16's, the same
+1,251,576 um of wire and 1,555,704 vias (``runs/reports/r20_route_summary.txt``). It took 3 h 3 min 3 s on 14
+threads against run r16's 1 h 33 min 22 s, with a peak of 44.1 GB (run r16: 45.3 GB):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pass
+     - Markers, run r20
+     - Time, run r20
+     - Markers, run r16
+     - Time, run r16
+   * - 0
+     - 39,892
+     - 39 min 24 s
+     - 39,892
+     - 18 min 33 s
+   * - 1
+     - 8,145
+     - 57 min 10 s
+     - 8,145
+     - 29 min 7 s
+   * - 2
+     - 6,934
+     - 51 min 14 s
+     - 6,934
+     - 24 min 54 s
+   * - 3
+     - 243
+     - 20 min 29 s
+     - 243
+     - 12 min 8 s
+   * - 4
+     - 17
+     - 4 min 25 s
+     - 17
+     - 2 min 44 s
+   * - 5
+     - 4
+     - 1 min 59 s
+     - 4
+     - 1 min 8 s
+   * - 6
+     - 4
+     - 1 min 13 s
+     - 4
+     - 42 s
+   * - 7
+     - 0
+     - 6 min 57 s
+     - 0
+     - 3 min 59 s
+
+The router used 37 h 35 min of CPU time over the route, 12.3 threads busy on average. With the same work pass by
+pass, each pass took 1.6 to 2.1 times run r16's time, so this machine's cores are slower than run r16's.
+
+The route's database was written at 07:59:31, and the ECO stage started. This record was written while the ECO ran;
+the ECO, finishing stage, GDS, ``signoff`` run, views and own checks of run r20 are not in it.
+
+What is open
+------------
+
+- Run r20's ECO, finishing stage, sign-off and own checks. The content stamps let ``make signoff`` in the same
+  build folder go on from the routed database; a new build folder on a machine this fast needs about 6 hours to
+  reach the route's end.

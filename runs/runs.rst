@@ -101,8 +101,12 @@ r18 95614b1 route, pass 0  n/a      n/a      n/a   0        39,892 n/a          
 r19 abd6ec5 placement      -2.1     n/a      n/a   n/a      n/a    16,104 placed final revision, ``18_final_revision_timing.rst``
 r19 abd6ec5 clock tree     -35.2    n/a      n/a   n/a      n/a    n/a           final revision, ``18_final_revision_timing.rst``
 r19 abd6ec5 global route   -94.8    -4,214.7 +12.8 0        n/a    n/a           first round, lost, ``18_final_revision_timing.rst``
+r20 95614b1 placement      +32.2    0.0      n/a   n/a      n/a    15,099 placed ``17_closing_run.rst``
+r20 95614b1 clock tree     -8.6     -18.4    +13.3 n/a      n/a    n/a           ``17_closing_run.rst``
+r20 95614b1 global route   -10.2    -31.4    +13.0 0        n/a    n/a           second round, ``17_closing_run.rst``
+r20 95614b1 routed, 8 pass n/a      n/a      n/a   0        0      n/a           3 h 3 min, ``17_closing_run.rst``
 r21 (none)  placement      +23.5    0.0      n/a   n/a      n/a    16,321 placed adder tree, 4 threads, ``18_final_revision_timing.rst``
 r22 9211a7a placement      +13.5    0.0      n/a   n/a      n/a    16,048 placed 4 threads, ``18_final_revision_timing.rst``
 r22 9211a7a clock tree     -6.1     -32.3    +0.7  n/a      n/a    n/a           4 threads, ``18_final_revision_timing.rst``
-r22 9211a7a global route   -179.7   -130,222 -29.9 n/a      n/a    n/a           before repair, stopped, ``18_final_revision_timing.rst``
+r22 9211a7a global route   -179.7   -130,222 -29.9 0        n/a    n/a           before repair, stopped, ``18_final_revision_timing.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

@@ -27,8 +27,9 @@ ECO, finishing stage and sign-off of commit 6ce29a9. The project's own checks pa
 insertion delay (497.3 ps at SS against 450 ps), which stays open in `signoff/pending`. No `make signoff` of one
 commit has yet run from an empty build folder to that verdict. The closing run r20 (`make signoff` of commit
 d56c6a4 from an empty build folder, record 17) repeated run r16's figures stage by stage through the detailed
-route, on a machine whose router passes took about twice as long as run r16's; its ECO, finishing stage,
-`signoff` run and own checks had not run when this was written. Run r18, the same from commit 297e36c, was lost
+route, which ended at 0 violations after pass 7 with run r16's marker count at every pass, in 3 h 3 min on a
+machine slower than run r16's; its ECO, finishing stage, `signoff` run and own checks had not run when this was
+written. Run r18, the same from commit 297e36c, was lost
 with its machine during the route.
 
 The base revision's RTL is frozen at commit ba1d076 with two later changes: `NUM_CHECKPOINTS` = 24 (commit 18266de,
@@ -87,7 +88,7 @@ patched RTL. The SRAM timing views are typical-only, so every timing figure that
 | separation | copies at least 5 um apart | fences 7.99 um apart, every cell inside its fence (r17, `check_floorplan.py` passes) | not run |
 | pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r17) | same ports (RTL) |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r17, `check_floorplan.py` and `signoff` routing) | not run |
-| routing | clean | router 0 violations after pass 7 in 1 h 33 min on 14 threads (r16); `signoff` routing (0 rule markers, shorts and opens), lvs and drc (76 of 378 windows) pass (r17) | not run |
+| routing | clean | router 0 violations after pass 7 in 1 h 33 min on 14 threads (r16), and again from an empty build folder in 3 h 3 min on a slower machine (r20, record 17); `signoff` routing (0 rule markers, shorts and opens), lvs and drc (76 of 378 windows) pass (r17) | not run |
 | Vt mix | SLVT at most 28% of cells | 11.71% of 123,606 cells (r17, `vt_mix.py`) | not run |
 | static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.32% (r17, `signoff` ir) | not run |
 | power | from the workload | 106.2 mW on the workload at TT (r17; the macros' views are estimates) | not run |
@@ -159,8 +160,8 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   ECO of commit 6ce29a9 on that route. Run r20 (record 17), from an empty build folder, repeated run r16's figures
   at every stage through the detailed route, but its ECO and sign-off have not run yet.
 - On the machine of run r20 the whole `make signoff` takes longer than a working session: its stages before the
-  route took 2 h 15 min and each router pass about twice run r16's time (pass 0 39 min 24 s against 18 min 33 s,
-  with the same 39,892 markers). The content stamps let a later `make signoff` go on from the last finished stage.
+  route took 2 h 15 min, and the route 3 h 3 min against run r16's 1 h 33 min (pass 0 39 min 24 s against
+  18 min 33 s, with the same 39,892 markers). The content stamps let a later `make signoff` go on from the last finished stage.
 - Whether the route ends clean depends on where the south strip's densest logic lands. Run r14 routed clean after
   pass 7, and run r15, whose netlist differs by 62 cells inside the fences, left 1,846 markers after pass 7 in the
   square where the compare unit's cone sat at 75% of the rows (record 15). With the strip held to 80% of the target
