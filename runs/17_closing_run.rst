@@ -110,12 +110,17 @@ threads against run r16's 1 h 33 min 22 s, with a peak of 44.1 GB (run r16: 45.3
 The router used 37 h 35 min of CPU time over the route, 12.3 threads busy on average. With the same work pass by
 pass, each pass took 1.6 to 2.1 times run r16's time, so this machine's cores are slower than run r16's.
 
-The route's database was written at 07:59:31, and the ECO stage started. This record was written while the ECO ran;
-the ECO, finishing stage, GDS, ``signoff`` run, views and own checks of run r20 are not in it.
+The route's database was written at 07:59:31. The ECO stage then chose 416 threshold-voltage swaps (run r17: 392
+clock cells and 24 data-path cells, 416 in all): after its clock step SS setup -34.9 ps, after its setup repair
++7.8 ps at SS, hold +7.5 ps at SS and +6.4 ps at FF, as in run r17. The finishing stage on extracted parasitics
+(``flow/finish.tcl``): SS setup +7.8 ps, FF setup +321.3 ps, hold +7.5 ps at SS and +6.4 ps at FF, 0 router
+violations, 16,469 um² (49%). The GDS was written at 08:13:59 and the ``signoff`` run started at about 08:17. When
+this record was written (08:22) it had passed lock, size, crossings (9 of 9) and equiv (6 of 6); the session's end
+stopped it there, so run r20 has no verdict, and its views and own checks did not run.
 
 What is open
 ------------
 
-- Run r20's ECO, finishing stage, sign-off and own checks. The content stamps let ``make signoff`` in the same
+- Run r20's ``signoff`` run, views and own checks. The content stamps let ``make signoff`` in the same
   build folder go on from the routed database; a new build folder on a machine this fast needs about 6 hours to
   reach the route's end.

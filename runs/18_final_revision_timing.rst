@@ -129,7 +129,21 @@ The stage's end-point list (5 per group) names ``u_checker/u_output_queue.g_entr
 packing (lane valid bits, then the twelve 7-bit source tags), bits 48, 55 and 62 are bit 2 of lane 2's three source
 tags: the in-group forwarding into later lanes' sources, which in the final revision can carry an eliminated move's
 tag, itself read from the map by the move's source (the new path of the specification's section Rename stage,
-estimated there at 565 ps). The paths themselves were not reported before the stage was stopped. Global-route usage is the base's within 1.3 points on every layer (M2 63.9% against 63.3%, M3 61.4%
+estimated there at 565 ps). The stage was stopped before its paths were reported.
+
+A diagnosis session afterwards (the stage's own global route from run r22's clock-tree database, on 4 threads,
+then ``report_checks`` at SS; not a flow stage, and it saved nothing) gave the same 30 worst endpoints' slacks and
+the paths. They are lane 2's forwarded source tags in ``u_checker/u_output_queue``, the speculative map entries
+(``u_rename_stage.g_entry[N].entry_q``) of both copies and the free lists' read enables (-157.7 ps). The worst path
+does not start at the map read: it starts at ``u_checker/u_shared_tags.entry_valid[2]`` and runs through the
+table's room signal (the AND of the eight valid bits, 223 ps with its buffer, 554 to 777 ps) into the
+eliminate decision, which then selects between the two sets of allocation results for every lane through buffer
+trees of fanout 10 (777 to 1,799 ps). Its launch clock is also 46.8 ps later than the capture clock (476.2 ps
+against 429.4 ps). The specification's D1 fix asks for the decision to be judged from a registered count; the room
+signal is computed from registered valid bits, but not registered itself. A room flag registered from the valid
+bits' next state gives the same decision a cycle's flop and takes about five gate levels off this path, and is the
+next change to try.
+ Global-route usage is the base's within 1.3 points on every layer (M2 63.9% against 63.3%, M3 61.4%
 against 60.1%), with no overflow in either.
 
 What is open

@@ -28,8 +28,9 @@ insertion delay (497.3 ps at SS against 450 ps), which stays open in `signoff/pe
 commit has yet run from an empty build folder to that verdict. The closing run r20 (`make signoff` of commit
 d56c6a4 from an empty build folder, record 17) repeated run r16's figures stage by stage through the detailed
 route, which ended at 0 violations after pass 7 with run r16's marker count at every pass, in 3 h 3 min on a
-machine slower than run r16's; its ECO, finishing stage, `signoff` run and own checks had not run when this was
-written. Run r18, the same from commit 297e36c, was lost
+machine slower than run r16's; its ECO and finishing stage gave run r17's figures (+7.8 ps SS setup, +6.4 ps FF
+hold), and its `signoff` run was stopped by the session's end after passing lock, size, crossings and equiv, so it
+has no verdict and its own checks did not run. Run r18, the same from commit 297e36c, was lost
 with its machine during the route.
 
 The base revision's RTL is frozen at commit ba1d076 with two later changes: `NUM_CHECKPOINTS` = 24 (commit 18266de,
@@ -158,7 +159,7 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 - No single `make signoff` has run from an empty build folder to the signed-off database: run r16 ran the flow of
   commit f6d86dd up to the route (from run r15's scan database, itself from an empty build folder), and run r17 the
   ECO of commit 6ce29a9 on that route. Run r20 (record 17), from an empty build folder, repeated run r16's figures
-  at every stage through the detailed route, but its ECO and sign-off have not run yet.
+  at every stage through the detailed route, ECO and finishing stage, but its sign-off run did not finish.
 - On the machine of run r20 the whole `make signoff` takes longer than a working session: its stages before the
   route took 2 h 15 min, and the route 3 h 3 min against run r16's 1 h 33 min (pass 0 39 min 24 s against
   18 min 33 s, with the same 39,892 markers). The content stamps let a later `make signoff` go on from the last finished stage.
