@@ -143,7 +143,8 @@ against 429.4 ps). The specification's D1 fix asks for the decision to be judged
 signal is computed from registered valid bits, but not registered itself. A room flag registered from the valid
 bits' next state gives the same decision a cycle's flop and takes about five gate levels off this path, and is the
 next change to try.
- Global-route usage is the base's within 1.3 points on every layer (M2 63.9% against 63.3%, M3 61.4%
+
+Global-route usage is the base's within 1.3 points on every layer (M2 63.9% against 63.3%, M3 61.4%
 against 60.1%), with no overflow in either.
 
 What is open
