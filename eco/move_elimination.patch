@@ -265,10 +265,10 @@
    input  logic [3:0]   in_dst_valid,
    input  logic [3:0]   in_branch,
 +  input  logic [3:0]   in_move,
+   input  logic         in_granted,
    output logic         in_ready,
    // oldest group, read by the rename stage
-   output logic         head_valid,
-@@ -30,10 +31,16 @@
+@@ -31,10 +32,16 @@
    output logic [4:0]   head_int_count,
    output logic [4:0]   head_fp_count,
    output logic [2:0]   head_ckpt_int_count,
@@ -287,7 +287,7 @@
  
    // qualify the lanes
    logic [3:0]  dst_valid;
-@@ -147,10 +154,56 @@
+@@ -148,10 +155,56 @@
      end
    end
  
@@ -345,7 +345,7 @@
                       map_write, alloc_index, src_match, dst_valid, in_dst_arch, src_valid, in_src_arch,
                       in_lane_valid};
  
-@@ -230,7 +283,8 @@
+@@ -233,7 +286,8 @@
  
    // unpack the head
    assign head_valid = head_valid_q;
@@ -357,8 +357,8 @@
  
 --- a/rtl/urn_io_stage.sv
 +++ b/rtl/urn_io_stage.sv
-@@ -6,7 +6,7 @@
-   input  logic         drop,
+@@ -7,7 +7,7 @@
+   input  logic         reset_rebuild,
    input  logic         decode_valid,
    input  logic         decode_ready,
 -  input  logic [119:0] decode_group,
@@ -366,7 +366,7 @@
    input  logic [3:0]   retire_valid,
    input  logic [23:0]  retire_dst_arch,
    input  logic [27:0]  retire_dst_tag,
-@@ -15,7 +15,7 @@
+@@ -16,7 +16,7 @@
    input  logic [4:0]   resolve_ckpt_id,
    input  logic         dispatch_ready,
    output logic         group_valid_q,
@@ -548,7 +548,7 @@
    assign mispredict = resolve_valid && resolve_mispredict;
    assign flush = busy || mispredict;
    assign rebuild_busy = busy;
-@@ -99,37 +97,48 @@
+@@ -99,39 +97,50 @@
    logic [4:0]  head_fp_count;
    logic [2:0]  head_ckpt_int_count;
    logic [2:0]  head_ckpt_fp_count;
@@ -558,6 +558,7 @@
 +  logic [5:0]  head_moved_alloc_index;
 +  logic [2:0]  head_moved_ckpt_int_count;
    logic        queue_ready;
+   logic        in_ready_q;
  
    urn_input_queue u_input_queue (
 -    .clk                 (clk),
@@ -571,6 +572,7 @@
 -    .in_dst_arch         (in_dst_arch),
 -    .in_dst_valid        (in_dst_valid),
 -    .in_branch           (in_branch),
+-    .in_granted          (in_ready_q),
 -    .in_ready            (queue_ready),
 -    .head_valid          (head_valid),
 -    .head_pop            (rename),
@@ -600,6 +602,7 @@
 +    .in_dst_valid              (in_dst_valid),
 +    .in_branch                 (in_branch),
 +    .in_move                   (in_move),
++    .in_granted                (in_ready_q),
 +    .in_ready                  (queue_ready),
 +    .head_valid                (head_valid),
 +    .head_pop                  (rename),
@@ -625,7 +628,7 @@
    );
  
    // The queue is emptied at the end of a mispredict cycle, so in_ready can already be high in it.
-@@ -143,8 +152,22 @@
+@@ -154,8 +163,22 @@
    logic       fp_fits;
    logic       alloc_ready;
    logic       output_room;
@@ -649,7 +652,7 @@
    assign fp_fits = |(head_fp_count & {fp_available, 1'b1});
    assign rename = head_valid && int_fits && fp_fits && (alloc_ready || !head_branch) && output_room && !hold;
  
-@@ -155,6 +178,7 @@
+@@ -166,6 +189,7 @@
    logic [11:0]  renamed_src_fp;
    logic [27:0]  renamed_dst_tag;
    logic [3:0]   renamed_dst_fp;
@@ -657,7 +660,7 @@
    logic [447:0] ckpt_map;
    logic         restore_valid;
    logic [447:0] restore_map;
-@@ -170,35 +194,39 @@
+@@ -181,35 +205,39 @@
    end
  
    urn_rename_stage u_rename_stage (
@@ -723,7 +726,7 @@
  
    urn_retire_map u_retire_map (
      .clk             (clk),
-@@ -217,7 +245,8 @@
+@@ -228,7 +256,8 @@
      .rebuild_index   (rebuild_index),
      .rebuild_entry   (rebuild_entry),
      .inject_parity   (inject_retire_parity),
@@ -733,7 +736,7 @@
    );
  
    // mark the tags of an arriving quarter
-@@ -240,7 +269,7 @@
+@@ -251,7 +280,7 @@
    logic [7:0] int_head_slot;
    logic [7:0] fp_head_slot;
  
@@ -742,7 +745,7 @@
    assign fp_pop = rename ? head_fp_count : 5'b00001;
  
    urn_freelist u_int_freelist (
-@@ -251,7 +280,7 @@
+@@ -262,7 +291,7 @@
      .available     (int_available),
      .pop           (int_pop),
      .head_slot     (int_head_slot),
@@ -751,7 +754,7 @@
      .free_tag      (free_tag),
      .restore_valid (restore_head_valid && !busy),
      .restore_head  (restore_int_head),
-@@ -287,13 +316,16 @@
+@@ -298,13 +327,16 @@
    logic [7:0] alloc_int_head;
    logic [7:0] alloc_fp_head;
  
@@ -769,7 +772,7 @@
  
    urn_checkpoint_store #(
      .NUM_CHECKPOINTS (NUM_CHECKPOINTS)
-@@ -303,6 +335,9 @@
+@@ -314,6 +346,9 @@
      .test_enable        (test_enable),
      .alloc_ready        (alloc_ready),
      .alloc_id           (alloc_id),
@@ -779,7 +782,7 @@
      .alloc              (rename && head_branch),
      .alloc_map          (ckpt_map),
      .alloc_int_head     (alloc_int_head),
-@@ -321,6 +356,34 @@
+@@ -332,6 +367,34 @@
      .inject_macro       (inject_index[3:0])
    );
  
@@ -814,7 +817,7 @@
    // output queue
    urn_output_queue u_output_queue (
      .clk             (clk),
-@@ -338,6 +401,7 @@
+@@ -349,6 +412,7 @@
      .push_dst_fp     (renamed_dst_fp),
      .push_ckpt_valid (head_branch),
      .push_ckpt_id    (head_branch ? alloc_id : 5'd0),
@@ -822,7 +825,7 @@
      .out_valid       (out_valid),
      .out_ready       (out_ready),
      .out_lane_valid  (out_lane_valid),
-@@ -348,9 +412,8 @@
+@@ -359,9 +423,8 @@
      .out_dst_valid   (out_dst_valid),
      .out_dst_fp      (out_dst_fp),
      .out_ckpt_valid  (out_ckpt_valid),
@@ -860,7 +863,7 @@
      assign stream_entry[8*j +: 8] = entry[{stream_index, 4'(j)}];
 --- /dev/null
 +++ b/rtl/urn_shared_tags.sv
-@@ -0,0 +1,279 @@
+@@ -0,0 +1,295 @@
 +// Shared-tag table
 +
 +module urn_shared_tags #(
@@ -902,7 +905,12 @@
 +  logic [4:0] entry_ref [8];
 +  logic [7:0] older [8];
 +
-+  assign room = ~&entry_valid;
++  // The room flag is registered from the valid bits' next state, so it leaves a flop with the same value as the
++  // AND of the valid bits and keeps that AND off the eliminate decision.
++  logic [7:0] entry_valid_next;
++  logic       room_q;
++
++  assign room = room_q;
 +
 +  // match the freed integer tags
 +  // Each lane takes the oldest entry of its tag that an earlier lane has not taken, so a tag whose two
@@ -1059,17 +1067,28 @@
 +
 +  assign clear = rst || rebuild_start;
 +
++  always_comb begin
++    for (int i = 0; i < 8; i++) begin
++      if (first_write[i] || second_write[i]) begin
++        entry_valid_next[i] = 1'b1;
++      end else begin
++        entry_valid_next[i] = entry_valid[i] && !dropped[i] && !(pick[0][i] || pick[1][i] || pick[2][i] || pick[3][i]);
++      end
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (clear) begin
 +      entry_valid <= '0;
 +      entry_covered <= '0;
++      room_q <= 1'b1;
 +    end else begin
++      entry_valid <= entry_valid_next;
++      room_q <= ~&entry_valid_next;
 +      for (int i = 0; i < 8; i++) begin
 +        if (first_write[i] || second_write[i]) begin
-+          entry_valid[i] <= 1'b1;
 +          entry_covered[i] <= first_write[i] && first_covered;
 +        end else begin
-+          entry_valid[i] <= entry_valid[i] && !dropped[i] && !(pick[0][i] || pick[1][i] || pick[2][i] || pick[3][i]);
 +          entry_covered[i] <= entry_covered[i] && !uncovered[i];
 +        end
 +      end
@@ -1171,16 +1190,16 @@
  
    // synchronize the resets
    urn_reset_sync u_core_reset (
-@@ -129,7 +124,7 @@
-   logic [4:0]             main_resolve_id;
-   logic                   dispatch_ready_q;
+@@ -135,7 +130,7 @@
+ 
+   assign reset_rebuild = recovery_active & ~flush_req;
  
 -  assign decode_group = {decode_branch, decode_dst_valid, decode_dst_arch, decode_src_valid, decode_src_arch, decode_lane_valid};
 +  assign decode_group = {decode_move, decode_branch, decode_dst_valid, decode_dst_arch, decode_src_valid, decode_src_arch, decode_lane_valid};
  
    urn_io_stage u_io_stage (
      .clk                  (core_clk),
-@@ -220,7 +215,7 @@
+@@ -227,7 +222,7 @@
      .in_dst_arch          (main_group[111:88]),
      .in_dst_valid         (main_group[115:112]),
      .in_branch            (main_group[119:116]),
@@ -1189,7 +1208,7 @@
      .in_ready             (main_in_ready),
      .out_valid            (main_out_valid),
      .out_ready            (main_out_ready),
-@@ -233,7 +228,7 @@
+@@ -240,7 +235,7 @@
      .out_dst_fp           (main_out_data[147:144]),
      .out_ckpt_valid       (main_out_data[148]),
      .out_ckpt_id          (main_out_data[153:149]),
@@ -1198,7 +1217,7 @@
      .retire_valid         (main_retire_valid),
      .retire_dst_arch      (main_retire_arch),
      .retire_dst_tag       (main_retire_tag),
-@@ -277,7 +272,7 @@
+@@ -284,7 +279,7 @@
      .in_dst_arch          (checker_group[111:88]),
      .in_dst_valid         (checker_group[115:112]),
      .in_branch            (checker_group[119:116]),
@@ -1207,7 +1226,7 @@
      .in_ready             (checker_in_ready),
      .out_valid            (checker_out_valid),
      .out_ready            (checker_out_ready),
-@@ -290,7 +285,7 @@
+@@ -297,7 +292,7 @@
      .out_dst_fp           (checker_out_data[147:144]),
      .out_ckpt_valid       (checker_out_data[148]),
      .out_ckpt_id          (checker_out_data[153:149]),
@@ -1216,7 +1235,7 @@
      .retire_valid         (checker_retire_valid),
      .retire_dst_arch      (checker_retire_arch),
      .retire_dst_tag       (checker_retire_tag),
-@@ -341,6 +336,7 @@
+@@ -348,6 +343,7 @@
    assign dispatch_dst_fp = dispatch_data[147:144];
    assign dispatch_ckpt_valid = dispatch_data[148];
    assign dispatch_ckpt_id = dispatch_data[153:149];
@@ -1224,7 +1243,7 @@
  
    urn_pin_stage #(
      .WIDTH (DISPATCH_WIDTH)
-@@ -365,8 +361,10 @@
+@@ -372,8 +368,10 @@
      .clk            (core_clk),
      .rst            (core_rst),
      .mask           (compare_mask | ~lockstep_enable),

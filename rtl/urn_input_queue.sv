@@ -13,6 +13,7 @@ module urn_input_queue (
   input  logic [23:0]  in_dst_arch,
   input  logic [3:0]   in_dst_valid,
   input  logic [3:0]   in_branch,
+  input  logic         in_granted,
   output logic         in_ready,
   // oldest group, read by the rename stage
   output logic         head_valid,
@@ -154,11 +155,13 @@ module urn_input_queue (
                      map_write, alloc_index, src_match, dst_valid, in_dst_arch, src_valid, in_src_arch,
                      in_lane_valid};
 
-  // Queue depth. A group that arrives in cycle t was let in by in_ready in cycle t-2, because the top
-  // registers in_ready into decode_ready and the transfer into T0. With in_ready high in cycle t, the
-  // groups of t, t+1 and t+2 may all arrive before a pop, so in_ready is high only while at most one group
-  // is held, and 1 + 3 = 4 entries (the head register and three spares) take every group it let in. At one
-  // group per cycle one group is held in each cycle, so in_ready stays high.
+  // Queue depth. A group that arrives in cycle t was let in by the copy's in_ready in cycle t-2, because the top
+  // registers in_ready into decode_ready and the transfer into T0. In cycle t the groups that can still arrive
+  // without a further grant are the one arriving now (in_valid), the one let in by the copy's in_ready of cycle
+  // t-1 (in_granted), and the one that this in_ready lets in. in_ready is high only while these, with the groups
+  // held and no pop counted, fit the 4 entries (the head register and three spares). Every term is a register or
+  // in_valid, which comes from T0, so the rename stall stays off the path into decode_ready. At one group per
+  // cycle one group is held in each cycle, so in_ready stays high.
   logic             head_valid_q;
   logic [WIDTH-1:0] head_entry;
   logic [WIDTH-1:0] spare_entry [3];
@@ -170,7 +173,7 @@ module urn_input_queue (
   logic             spare_push;
   logic             spare_take;
 
-  assign in_ready = spare_count == 2'd0;
+  assign in_ready = 3'(head_valid_q) + 3'(spare_count) + 3'(in_valid) + 3'(in_granted) <= 3'd3;
   assign head_open = !head_valid_q || head_pop;
   assign spare_take = head_open && spare_count != 2'd0;
   assign head_load = head_open && (spare_count != 2'd0 || in_valid);

@@ -4,6 +4,7 @@ module urn_io_stage (
   input  logic         clk,
   input  logic         rst,
   input  logic         drop,
+  input  logic         reset_rebuild,
   input  logic         decode_valid,
   input  logic         decode_ready,
   input  logic [119:0] decode_group,
@@ -34,7 +35,8 @@ module urn_io_stage (
     resolve_ckpt_id_q <= resolve_ckpt_id;
   end
 
-  // qualify the valids, dropping transfers and resolves during a flush
+  // qualify the valids, dropping transfers and resolves during a flush, and retires and resolves during the
+  // reset rebuild
   always_ff @(posedge clk) begin
     if (rst) begin
       group_valid_q <= 1'b0;
@@ -43,8 +45,8 @@ module urn_io_stage (
       dispatch_ready_q <= 1'b0;
     end else begin
       group_valid_q <= decode_valid & decode_ready & ~drop;
-      retire_valid_q <= retire_valid;
-      resolve_valid_q <= resolve_valid & ~drop;
+      retire_valid_q <= retire_valid & {4{~reset_rebuild}};
+      resolve_valid_q <= resolve_valid & ~drop & ~reset_rebuild;
       dispatch_ready_q <= dispatch_ready;
     end
   end

@@ -100,6 +100,7 @@ module urn_renamer #(
   logic [2:0]  head_ckpt_int_count;
   logic [2:0]  head_ckpt_fp_count;
   logic        queue_ready;
+  logic        in_ready_q;
 
   urn_input_queue u_input_queue (
     .clk                 (clk),
@@ -113,6 +114,7 @@ module urn_renamer #(
     .in_dst_arch         (in_dst_arch),
     .in_dst_valid        (in_dst_valid),
     .in_branch           (in_branch),
+    .in_granted          (in_ready_q),
     .in_ready            (queue_ready),
     .head_valid          (head_valid),
     .head_pop            (rename),
@@ -134,6 +136,15 @@ module urn_renamer #(
 
   // The queue is emptied at the end of a mispredict cycle, so in_ready can already be high in it.
   assign in_ready = (queue_ready || mispredict) && !busy;
+
+  // the grant of the previous cycle, whose group can still arrive
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= in_ready;
+    end
+  end
 
   // decide whether the head group renames
   // Every term comes from flops through a gate or two, so the decision stays short ahead of its wide fanout.

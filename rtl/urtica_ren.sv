@@ -129,12 +129,19 @@ module urtica_ren #(
   logic [4:0]             main_resolve_id;
   logic                   dispatch_ready_q;
 
+  // The sequencer is active with flush_req low only in the rebuild after a core reset, which ends in the cycle
+  // before decode_ready rises.
+  logic reset_rebuild;
+
+  assign reset_rebuild = recovery_active & ~flush_req;
+
   assign decode_group = {decode_branch, decode_dst_valid, decode_dst_arch, decode_src_valid, decode_src_arch, decode_lane_valid};
 
   urn_io_stage u_io_stage (
     .clk                  (core_clk),
     .rst                  (core_rst),
     .drop                 (flush_req),
+    .reset_rebuild        (reset_rebuild),
     .decode_valid         (decode_valid),
     .decode_ready         (decode_ready),
     .decode_group         (decode_group),
