@@ -197,9 +197,10 @@ while a reset is held.
 ============== =================== ===========================================================================
 Pin            Hold low for        Resets
 ============== =================== ===========================================================================
-``core_rst_n`` 4 ``core_clk``      Both copies, the top-level core logic and all registers. Retires and resolves
-               cycles              are ignored. After release both copies rebuild from the reset mapping, and
-                                   ``decode_ready`` rises about 27 cycles after the pin rises.
+``core_rst_n`` 4 ``core_clk``      Both copies, the top-level core logic and all registers. After release both
+               cycles              copies rebuild from the reset mapping, and ``decode_ready`` rises about 27
+                                   cycles after the pin rises. Retires and resolves are ignored from the reset
+                                   until the cycle before ``decode_ready`` rises.
 ``reg_rst_n``  4 ``reg_clk``       The ``reg_clk`` side of the register port only. The registers keep their
                cycles              values and the core keeps running.
 ============== =================== ===========================================================================

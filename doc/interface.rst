@@ -394,7 +394,8 @@ faulty tag would write it into both retirement maps with good parity, and the re
 
 Retires are applied during a restore. During a recovery, retires in cycles m and m+1 are applied, and
 ``retire_valid`` must be low from m+2 until ``flush_req`` falls (m is the first cycle with ``flush_req`` high).
-Retires are ignored during a core reset.
+Retires are ignored during a core reset and the reset rebuild after it, up to the cycle before ``decode_ready``
+rises.
 
 Branch resolve
 ==============
@@ -408,7 +409,8 @@ group that decode offers in r+1 is offered at dispatch in r+6 when ``dispatch_re
 later than r+7 (the limit). A mispredict on an older checkpoint within r+1 to r+3 restarts the restore from its
 own cycle.
 
-Resolves are ignored from cycle m until ``flush_req`` falls, and during a core reset. After a recovery every
+Resolves are ignored from cycle m until ``flush_req`` falls, and during a core reset and its rebuild, up to the
+cycle before ``decode_ready`` rises. After a recovery every
 checkpoint is free, and the core resolves none of the branches it flushed.
 
 Flush and fault
@@ -433,7 +435,8 @@ reset two cycles of that clock after the pin changes.
 
 During a core reset ``decode_ready``, ``dispatch_valid``, ``flush_req`` and ``fault_uncorrectable`` are low, and
 retires and resolves are ignored. After it, both copies rebuild from the reset mapping with ``flush_req`` low,
-and ``decode_ready`` rises about 27 cycles after ``core_rst_n`` rises. A decode group offered in the first cycle
+and ``decode_ready`` rises about 27 cycles after ``core_rst_n`` rises. Retires and resolves stay ignored up to
+the cycle before ``decode_ready`` rises, and act from the cycle in which it rises. A decode group offered in the first cycle
 after reset therefore waits. Core reset returns every register to its reset value.
 
 A register port reset affects only the ``reg_clk`` side of the port. The registers keep their values and the core

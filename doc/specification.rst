@@ -137,18 +137,19 @@ Queue depths
 ------------
 
 The input queue is sized from the ``decode_ready`` round trip. The copy's ``in_ready`` is registered in the top to
-drive ``decode_ready``, and a transfer at the pins reaches the copy one cycle later through T0. When the copy
-decides ``in_ready`` in cycle c from the number of groups n that its queue held at the start of c, three groups
-can still arrive without a further grant:
+drive ``decode_ready``, and a transfer at the pins reaches the copy one cycle later through T0. In cycle c, with n
+groups held at the start of c, the groups that can still arrive without a further grant are:
 
-* the group arriving in c (taken at the pins in c-1, granted by ``in_ready`` in c-2),
-* the group arriving in c+1 (taken in c, granted in c-1),
+* the group arriving in c (``in_valid``, taken at the pins in c-1 and granted by ``in_ready`` in c-2),
+* the group arriving in c+1, granted by the copy's ``in_ready`` in c-1 (g, a register),
 * the group arriving in c+2, which this ``in_ready`` grants.
 
-With no pop counted, ``in_ready`` = (n + 3 <= depth). At full rate a group is written at the end of each cycle and
-renamed in the next, so n = 1 at the start of every cycle. Full rate then needs depth >= 4, and 4 entries are used
-(4 x 173 bits, the group and its dependency results). Counting the pop of cycle c would allow 3 entries, but
-would put the rename stall on the path into the ``in_ready`` register.
+With no pop counted, ``in_ready`` = (n + ``in_valid`` + g + 1 <= depth). Every term comes from a register or from
+T0, so the rename stall stays off the path into the ``decode_ready`` register. At full rate a group is written at
+the end of each cycle and renamed in the next, so n = 1 and ``in_valid`` = g = 1 in every cycle. Full rate then
+needs depth >= 4, and 4 entries are used (4 x 173 bits, the group and its dependency results). After a single
+rename stall the held groups drain within a cycle, so a stall of one cycle holds ``in_ready`` low for at most one
+cycle.
 
 The output queue is sized from the ``out_ready`` round trip. ``out_ready`` is a top register that is high when the
 two-entry pin stage will hold at most one group at the end of the cycle, counting the live ``dispatch_ready``, so
@@ -171,7 +172,8 @@ Every unit is one module in one file in ``rtl/``.
    * - ``urtica_ren``
      - Top: the units below, the reset synchronizers and both copies.
    * - ``urn_io_stage``
-     - T0, the I/O flops under the input pins. Drops decode transfers and resolves while ``flush_req`` is high.
+     - T0, the I/O flops under the input pins. Drops decode transfers and resolves while ``flush_req`` is high,
+       and retires and resolves during the reset rebuild.
    * - ``urn_delay_line``
      - The checker's two input stages, with the input-bit injection.
    * - ``urn_pin_stage``
@@ -501,7 +503,9 @@ Reset of one domain
 
 A core reset alone resets both copies, the top's core logic, the sequencer and the registers. While it lasts and
 until the reset rebuild ends, ``decode_ready`` is low, ``dispatch_valid``, ``flush_req`` and
-``fault_uncorrectable`` are low, and retires and resolves are ignored. A register request that arrives during the
+``fault_uncorrectable`` are low, and retires and resolves are ignored. T0 drops them while the sequencer is
+active with ``flush_req`` low, which ends in the cycle before ``decode_ready`` rises, so a retire or resolve in
+the cycle in which ``decode_ready`` rises acts. A register request that arrives during the
 core reset waits with ``reg_ack`` low and is served once the reset ends. A handshake already acknowledged when the
 core reset arrives completes with the data it captured, because the core side's acknowledge and read-data register
 clear only once the synchronized request is low.
