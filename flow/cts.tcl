@@ -30,6 +30,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 # Time with the tree from here on, which moves the port budgets to the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc [file join $project_dir constraints func.sdc]
+reserve_loop_margin
 estimate_parasitics -placement
 
 # Give each SRAM its own clock buffer beside its pins. A macro clock pin loads 25 fF, which would slow every
@@ -344,4 +345,5 @@ foreach pin $macro_clock_pins {
 report_corners cts
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_loop_margin cts
 save_stage cts

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] estimates.tcl]
 set ::clock_tree_built 1
 load_corners_stage cts
+reserve_loop_margin
 calibrate_signal_rc
 
 # Route signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the grid.
@@ -81,4 +82,5 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -violators
 check_placement -verbose
+report_loop_margin grt
 save_stage grt

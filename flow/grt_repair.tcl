@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] estimates.tcl]
 source [file join [file dirname [info script]] clock_cells.tcl]
 set ::clock_tree_built 1
 load_corners_stage grt
+reserve_loop_margin
 calibrate_signal_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} {
@@ -101,4 +102,5 @@ check_placement -verbose
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
+report_loop_margin grt_repair
 save_stage grt_repair

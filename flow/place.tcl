@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage global_place
+reserve_loop_margin
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
@@ -27,5 +28,6 @@ legalize_in_fences -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
+report_loop_margin place
 save_stage place
 source [file join $project_dir flow report.tcl]

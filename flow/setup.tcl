@@ -53,6 +53,46 @@ proc dont_use_cells {} {
   return $patterns
 }
 
+# Hold the allocation loop to its reserve in every repair before the route. The specification keeps 100 ps of setup
+# slack at SS on the loop for the final revision's second forwarding level, and repair works only on slack below
+# its margin, so the loop's registers get the sign-off uncertainty (40 ps) plus the reserve as their own setup
+# uncertainty. Hold repair then keeps its buffers off the loop, since it inserts none that would take a load's
+# setup slack below zero. The finishing stage, the views and sign-off time with the plain constraints.
+proc loop_registers {} {
+  return {
+  u_main/u_rename_stage.g_entry*entry_q* u_checker/u_rename_stage.g_entry*entry_q*
+  u_main/u_int_freelist.head_tag* u_main/u_int_freelist.head_slot* u_main/u_int_freelist.head_count*
+  u_main/u_fp_freelist.head_tag* u_main/u_fp_freelist.head_slot* u_main/u_fp_freelist.head_count*
+  u_checker/u_int_freelist.head_tag* u_checker/u_int_freelist.head_slot* u_checker/u_int_freelist.head_count*
+  u_checker/u_fp_freelist.head_tag* u_checker/u_fp_freelist.head_slot* u_checker/u_fp_freelist.head_count*
+  }
+}
+
+proc reserve_loop_margin {} {
+  set clock_pins {}
+  foreach pattern [loop_registers] {
+    set found [get_pins -quiet $pattern/CLK]
+    if {[llength $found] == 0} {
+      error "flow: no allocation loop register matches $pattern"
+    }
+    lappend clock_pins {*}$found
+  }
+  set_clock_uncertainty -setup [expr {40 + 100}] $clock_pins
+  puts "flow: [llength $clock_pins] allocation loop registers held to the 100 ps reserve"
+}
+
+# Print the loop's worst setup slack, against the reserve and under the plain constraints
+proc report_loop_margin {stage} {
+  set data_pins {}
+  foreach pattern [loop_registers] {
+    lappend data_pins {*}[get_pins -quiet $pattern/D]
+  }
+  set path [lindex [find_timing_paths -path_delay max -to $data_pins -group_path_count 1] 0]
+  set slack [get_property $path slack]
+  puts [format "%s: allocation loop setup %.1f ps against the reserve (%.1f ps plain), %s to %s" $stage $slack \
+    [expr {$slack + 100}] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db [file join $build_dir $stage.odb]
