@@ -348,10 +348,11 @@ This is the behaviour that the testbench's reference model implements.
   by a retire. The eligible moves, the table's rules and the cycle at which each event acts are given in the
   specification, section Move elimination.
 
-A group renames only when each free list can supply its destinations of that class, a checkpoint is free if the
-group has a branch, and dispatch back-pressure leaves room. Otherwise it waits. The point at which a freed tag
-becomes available again is not part of the interface (it is at least four cycles after its retire), so a model
-predicts tag values and their order exactly, but not the cycle in which a group that waited for tags renames.
+A group renames only when each free list can supply the destinations of that class that take a new tag (an
+eliminated move takes none), a checkpoint is free if the group has a branch, and dispatch back-pressure leaves
+room. Otherwise it waits. The point at which a freed tag becomes available again is not part of the interface (it
+is at least four cycles after its retire), so a model predicts tag values and their order exactly, but not the
+cycle in which a group that waited for tags renames.
 
 Decode
 ======
@@ -404,9 +405,9 @@ released, whose group was taken at dispatch in an earlier cycle. Correct resolve
 mispredict no resolve names a checkpoint that it released.
 
 A mispredict in cycle r restores the checkpoint. ``dispatch_valid`` is low from r+1, and the first correct-path
-group that decode offers in r+1 is offered at dispatch in r+6 when ``dispatch_ready`` stays high, and never
-later than r+7 (the limit). A mispredict on an older checkpoint within r+1 to r+3 restarts the restore from its
-own cycle.
+group that decode offers in r+1 is offered at dispatch in r+5 or r+6, never later than r+7 (the limit). It is
+offered in r+5 when the first head row that each free list reads after the restore holds enough tags for the
+group. A mispredict on an older checkpoint within r+1 to r+3 restarts the restore from its own cycle.
 
 Resolves are ignored from cycle m until ``flush_req`` falls, and during a core reset. After a recovery every
 checkpoint is free, and the core resolves none of the branches it flushed.
@@ -446,7 +447,8 @@ A master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` h
 with ``reg_rdata`` valid while it is high. The master then lowers ``reg_req``, the unit lowers ``reg_ack``, and
 the next request may start once ``reg_ack`` is low. A write has taken effect by the time ``reg_ack`` rises, and a
 read returns the value that the register held when the core side served the request. An access typically takes 5
-to 6 ``reg_clk`` cycles to acknowledge, and no fixed latency is promised.
+to 6 ``reg_clk`` cycles to acknowledge, and no fixed latency is promised. ``reg_clk`` may stop while ``reg_req``
+and ``reg_ack`` are both low.
 
 .. list-table::
    :header-rows: 1
@@ -468,11 +470,14 @@ to 6 ``reg_clk`` cycles to acknowledge, and no fixed latency is promised.
      - ``STATUS``
      - RO
      - Bit 0 uncorrectable fault, bit 1 recovery or reset rebuild in progress, bit 2 injection pending, bit 3 the
-       last rebuild took at least one entry from the checker.
+       last rebuild took at least one entry from the checker. In the fault state bit 1 stays 1, and bit 3 and
+       ``SOURCE_CHECKER_COUNT`` are updated from the halted stream as for a finished rebuild.
    * - 0x3
      - ``MISMATCH_COUNT``
      - RW1
-     - Bits 15:0, recoveries started by a compare mismatch. Saturates at 0xFFFF. Any write clears it.
+     - Bits 15:0, recoveries started by a compare mismatch. Saturates at 0xFFFF. Any write clears it. A parity
+       error in the checker also counts here while the lockstep enable is 1, because its flag is compared before
+       the recovery masks the compare. One in the main copy counts in ``PARITY_COUNT`` only.
    * - 0x4
      - ``SOURCE_CHECKER_COUNT``
      - RW1
@@ -482,7 +487,8 @@ to 6 ``reg_clk`` cycles to acknowledge, and no fixed latency is promised.
      - RW1
      - Bits 15:0, recoveries started by a parity error. Saturates. Any write clears it.
 
-Undefined bits read 0. Other addresses read 0 and ignore writes. ``STATUS`` ignores writes.
+Every register bit other than ``CTRL`` bit 0 resets to 0, and ``STATUS`` bit 1 reads 1 while the reset rebuild
+runs. Undefined bits read 0. Other addresses read 0 and ignore writes. ``STATUS`` ignores writes.
 
 Fault injection
 ---------------
@@ -498,10 +504,16 @@ clear cancels it. The injection is applied once and then clears its pending bit.
      - Fault
      - Applied
    * - 0
-     - Inverts bit ``index`` of the next decode group entering the checker's delay line, packed as listed below.
-     - With the compare live, to the next group taken at decode.
+     - Inverts bit ``index`` of a decode group entering the checker's delay line, packed as listed below. An
+       inverted bit can give the checker a group that decode may not send (two branch lanes, for example). The
+       checker's behaviour is then free until the next recovery or reset, and any difference it makes at the
+       compare starts a recovery.
+     - To the first group that enters the checker's delay line, one cycle after it is taken at decode, in a cycle
+       with the compare live. After a recovery or a reset this is the group taken in the cycle after
+       ``decode_ready`` rises, or later.
    * - 1
-     - Inverts bit ``index`` of the checker's compared vector for one cycle.
+     - Inverts bit ``index`` of the checker's compared vector for one cycle. An injected bit is compared in the
+       cycle it is applied, whether or not a group is offered.
      - In the first cycle with the compare live.
    * - 2
      - Inverts the parity of the main copy's retirement-map entry ``index[5:0]``.
@@ -511,17 +523,20 @@ clear cancels it. The injection is applied once and then clears its pending bit.
      - The same in the checker.
      - The same.
    * - 4
-     - Inverts the parity bit of the main copy's next checkpoint write into macro ``index[3:0]`` (0 to 9).
+     - Inverts the parity bit of the main copy's next checkpoint write into macro ``index[3:0]`` (0 to 9). A row
+       write that a restore or a rebuild drops does not take the flip, which waits for the next row write that
+       is made, also after a recovery.
      - The same.
    * - 5
      - The same in the checker.
      - The same.
 
 The compare is live when it is not masked and ``CTRL`` bit 0 is 1. Parity injections do not wait for the lockstep
-enable, because parity errors start a recovery with lockstep disabled. Index values outside a target's range, and
-targets 6 and 7, are applied with no effect. An injected retirement-map parity error is detected when the entry is
-read for freeing (a retire of that register) or in the next recovery's stream. An injected checkpoint parity error
-is detected only if that checkpoint is restored.
+enable, because parity errors start a recovery with lockstep disabled. Index values outside a target's range are
+applied with no effect, in the cycle that the target's row gives, and targets 6 and 7 are applied with no effect,
+as target 2. An injected retirement-map parity error is detected when the entry is read for freeing (a retire of
+that register) or in the next recovery's stream. An injected checkpoint parity error is detected only if that
+checkpoint is restored.
 
 The decode group for target 0 is packed LSB first:
 
@@ -550,7 +565,8 @@ The decode group for target 0 is packed LSB first:
 
 The compared vector for target 1 is packed LSB first. It has 158 bits in the base revision and 162 in the final
 revision. The group fields (bits 154:1, and 161:158 in the final revision) are compared only in cycles in which
-either copy offers a group, and the other bits in every unmasked cycle.
+either copy offers a group, except a bit that target 1 inverts, which is compared in the cycle it is applied. The
+other bits are compared in every unmasked cycle.
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +706,10 @@ The testbench reports three figures, and a fourth in the final revision.
      - at least 100
    * - ``restore_cycles``
      - For a mispredict resolve at r, with ``dispatch_ready`` high, (cycle in which the first correct-path group
-       offered at r+1 is valid at dispatch) - 2 - r. This is the cycle it was renamed, less r.
+       offered at r+1 is valid at dispatch) - 2 - r. This is the cycle it was renamed, less r, and it is 3 or 4
+       (section Branch resolve). The testbench reports the largest value in its mispredict run, over the
+       restores in which decode offers a group in r+1 and ``dispatch_ready`` stays high from r+1 until that group
+       is at dispatch.
      - at most 5
    * - ``recovery_cycles``
      - (first cycle with ``decode_ready`` high after ``flush_req`` rose) - (last cycle before ``flush_req`` rose).

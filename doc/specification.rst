@@ -124,8 +124,8 @@ A group taken at the decode pins in cycle t is in T0 at the end of t, written in
 in t+2, held in R3 in t+3, loaded into T4 at the end of t+3 and valid at the dispatch pins in t+4. The decode to
 dispatch latency is therefore 4 cycles, and a group reaches the pins 2 cycles after it is renamed.
 
-R2 renames a group only when each class's head buffer holds at least the group's destinations of that class, a
-checkpoint is free if the group has a branch, and R3 has room. Otherwise the group waits in R1.
+R2 renames a group only when each class's head buffer holds at least the group's destinations of that class that
+take a new tag, a checkpoint is free if the group has a branch, and R3 has room. Otherwise the group waits in R1.
 
 The allocation loop (map flops, read muxes, bypass from the previous group, in-group selects, pop from the
 head buffer flops, map write) closes in one cycle. It must keep at least 100 ps of setup margin at SS in the base
@@ -263,7 +263,7 @@ follows from two cases.
   with four leaves 3 tags and stalls a list that is far from empty.
 * Restore. The buffer is emptied and refilled from the restored head by two reads in a row, which bring at most
   6 + 6 tags when the head is row aligned. With C = 12 both rows always fit, and the buffer holds at least
-  12 - 5 = 7 tags when renaming resumes.
+  12 - 5 = 7 tags once both have arrived. Renaming resumes with the first row alone when it holds enough tags.
 
 Reserving room when the read is issued, instead of when the row arrives, would need C >= 13, because the buffer
 must then assume no pop in the cycle the row arrives. With 12 tags that rule stalls a group of four destinations
@@ -357,19 +357,23 @@ the resolve in r+1. The checker does the same two cycles later.
    * - r+1
      - The copy sees the resolve. ``out_valid`` is low and every group in R1, R2 and R3 is discarded. The ten macros
        are read at row c, the saved heads come from flops, the allocation pointer returns to c, and each free list
-       reads its first head row. Decode may send the first correct-path group.
+       empties its head buffer and moves its read pointer to the restored head. Decode may send the first
+       correct-path group.
    * - r+2
-     - The map is loaded from the macros and the parity of each row is checked. Each free list takes its first row
-       and reads the second. The first correct-path group reaches R1.
+     - The map is loaded from the macros and the parity of each row is checked. Each free list reads its first
+       head row. The first correct-path group reaches R1.
    * - r+3
-     - Each free list takes its second row, so the head buffers are full at the end of the cycle.
+     - Each free list takes its first row and reads the second. The first correct-path group is renamed if the
+       first row of each list holds enough tags for it.
    * - r+4
-     - The first correct-path group is renamed. The limit is r+5.
-   * - r+6
-     - The group is valid at the dispatch pins (``restore_cycles`` = 4).
+     - Each free list takes its second row. The group is renamed now if it was not renamed in r+3. The limit is
+       r+5.
+   * - r+5 or r+6
+     - The group is valid at the dispatch pins (``restore_cycles`` = 3 or 4).
 
 A mispredict on an older checkpoint during r+1 to r+3 restarts the sequence from its own resolve cycle. Retires and
-frees continue throughout. A parity error on a restored row starts a recovery.
+frees continue throughout. A parity error on a restored row starts a recovery, also when an older mispredict
+restarts the restore in r+1 to r+3.
 
 Lockstep and compare
 ====================
@@ -384,10 +388,11 @@ field except ``dispatch_eliminated``, the copy's ``in_ready``, and each copy's t
 packed as given for the ``INJECT`` register in the interface specification). The final revision compares
 ``dispatch_eliminated`` as well (section Move elimination). The group fields are compared only
 in cycles in which either copy offers a group, because an empty entry keeps stale data that a recovery can leave
-different in the two copies. The XORs sit beside the checker's outputs, and only their reduction crosses the
-channel, into a register. A registered mismatch in cycle m-1 sets ``flush_req`` at the end of that cycle, so m is
-the first cycle with ``flush_req`` high. The copies' parity-error flags are registered in the same way and start a
-recovery also when the compare is disabled.
+different in the two copies. The flip of injection target 1 is applied after that gating, so an injected bit is
+compared in the cycle it is applied, whether or not a group is offered. The XORs sit beside the checker's
+outputs, and only their reduction crosses the channel, into a register. A registered mismatch in cycle m-1 sets
+``flush_req`` at the end of that cycle, so m is the first cycle with ``flush_req`` high. The copies'
+parity-error flags are registered in the same way and start a recovery also when the compare is disabled.
 
 The compare is masked from m (and from reset) until two cycles after ``decode_ready`` rises, because both copies
 leave a rebuild in the same cycle and the checker's outputs differ from the delayed main outputs for those two
@@ -799,7 +804,7 @@ cycles later.
      - t+3
    * - Mispredict resolve in cycle r
      - r+1
-     - r+4, the first correct-path rename
+     - r+3 or r+4, the first correct-path rename
    * - ``flush_req`` first high in cycle m
      - m+5 (cleared), then m+8 to m+23 (written)
      - the first after ``decode_ready`` rises

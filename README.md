@@ -95,7 +95,7 @@ patched RTL. The SRAM timing views are typical-only, so every timing figure that
 | power | from the workload | 106.2 mW on the workload at TT (r17; the macros' views are estimates) | not run |
 | throughput | one group per cycle | `rename_rate_pct` 100 | `rename_rate_pct` 100, `eliminated_moves` 2,355 |
 | verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor, 29 of 30 (r17's `signoff` run) | 16 of 16 bench items; lines 99.76%, branches 99.36%; 29 of 30 mutants, 20 of 20 control mutants (commit 9211a7a, record 18) |
-| mispredict restore | within 5 cycles | `restore_cycles` 4 | `restore_cycles` 4 |
+| mispredict restore | within 5 cycles | `restore_cycles` 3 or 4; the bench's worst over its mispredict run is 4 | `restore_cycles` 3 or 4; the bench's worst over its mispredict run is 4 |
 | divergence recovery | within 38 cycles | `recovery_cycles` 30 | `recovery_cycles` 30 |
 | cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,508 synthesized, 123,606 routed (r17, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 115,681 synthesized, +6.6% on the base's 108,508 by the same script (`cell_count.py`, commit 9211a7a, record 18); 110,443 (+7.7%) before the cell list |
 
