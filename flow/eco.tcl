@@ -65,6 +65,13 @@ if {[dict size $clock_swaps] > 0 && [sta::worst_slack_scene [sta::find_scene slo
   repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_last_gasp
   report_corners eco_repaired_again
 }
+
+# Take the allocation loop on to its reserve by more swaps, then time with the plain constraints again
+reserve_loop_margin
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+report_loop_margin eco_reserve
+release_loop_margin
+report_corners eco_reserve_plain
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
 

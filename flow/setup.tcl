@@ -56,7 +56,7 @@ proc dont_use_cells {} {
 # Hold the allocation loop to its reserve in every repair before the route. The specification keeps 100 ps of setup
 # slack at SS on the loop for the final revision's second forwarding level, and repair works only on slack below
 # its margin, so the loop's registers get the sign-off uncertainty (40 ps) plus the reserve as their own setup
-# uncertainty. Hold repair then keeps its buffers off the loop, since it inserts none that would take a load's
+# uncertainty (flow/eco.tcl adds the same step to the ECO's swaps). Hold repair then keeps its buffers off the loop, since it inserts none that would take a load's
 # setup slack below zero. The finishing stage, the views and sign-off time with the plain constraints.
 proc loop_registers {} {
   return {
@@ -68,7 +68,7 @@ proc loop_registers {} {
   }
 }
 
-proc reserve_loop_margin {} {
+proc loop_clock_pins {} {
   set clock_pins {}
   foreach pattern [loop_registers] {
     set found [get_pins -quiet $pattern/CLK]
@@ -77,8 +77,21 @@ proc reserve_loop_margin {} {
     }
     lappend clock_pins {*}$found
   }
+  return $clock_pins
+}
+
+proc reserve_loop_margin {} {
+  set clock_pins [loop_clock_pins]
   set_clock_uncertainty -setup [expr {40 + 100}] $clock_pins
+
+  # Keep the hold uncertainty too, because a pin's uncertainty replaces the clock's for both checks
+  set_clock_uncertainty -hold 8 $clock_pins
   puts "flow: [llength $clock_pins] allocation loop registers held to the 100 ps reserve"
+}
+
+# Return the loop's registers to the plain constraints
+proc release_loop_margin {} {
+  unset_clock_uncertainty -setup -hold [loop_clock_pins]
 }
 
 # Print the loop's worst setup slack, against the reserve and under the plain constraints
