@@ -225,6 +225,7 @@ OWN_CHECKS := \
   "openroad -no_splash -exit -python scripts/cell_count.py $(BUILD)/final.odb" \
   "openroad -no_splash -exit -python scripts/clock_tree.py $(BUILD)/final.odb --corner slow --spef-dir $(BUILD)/views --max-copy-skew 100 --max-block-skew 120 --max-insertion 450" \
   "openroad -no_splash -exit -python scripts/clock_tree.py $(BUILD)/final.odb --corner fast --spef-dir $(BUILD)/views --macro-early 60" \
+  "openroad -no_splash -exit -python scripts/loop_slack.py $(BUILD)/final.odb --spef-dir $(BUILD)/views --min-slack 100" \
   "scripts/gate_sim.sh reset $(BUILD)/final.odb" \
   "scripts/gate_sim.sh shift $(BUILD)/final.odb" \
   "scripts/prove_checks_fail.sh $(BUILD)/place.odb $(BUILD)/1_synth.v flow/config.mk flow/pin_order.txt build/checks/gate_shift_final/netlist.v $(BUILD)/scan.odb $(BUILD)/cts.odb"
@@ -265,6 +266,7 @@ drop-synth drop-place drop-grt drop-final drop-gds drop-views: drop-src
 
 # The final revision's own checks are the base's, on its own database, views and chain list, with the floorplan
 # held to the base's database as well
+# The loop slack only reports there, without --min-slack, because its 100 ps is the base revision's reserve
 DROP_BUILD := $(BUILD)/final_revision
 DROP_OWN_CHECKS := \
   "openroad -no_splash -exit -python scripts/check_floorplan.py $(DROP_BUILD)/final.odb --scan stitched --start $(DROP_BUILD)/scan.odb --base $(BUILD)/final.odb --revision final" \
@@ -272,6 +274,7 @@ DROP_OWN_CHECKS := \
   "openroad -no_splash -exit -python scripts/cell_count.py $(DROP_BUILD)/final.odb" \
   "openroad -no_splash -exit -python scripts/clock_tree.py $(DROP_BUILD)/final.odb --corner slow --spef-dir $(DROP_BUILD)/views --max-copy-skew 100 --max-block-skew 120 --max-insertion 450" \
   "openroad -no_splash -exit -python scripts/clock_tree.py $(DROP_BUILD)/final.odb --corner fast --spef-dir $(DROP_BUILD)/views --macro-early 60" \
+  "openroad -no_splash -exit -python scripts/loop_slack.py $(DROP_BUILD)/final.odb --spef-dir $(DROP_BUILD)/views" \
   "GATE_WORK=build/checks/drop_gate_reset scripts/gate_sim.sh reset $(DROP_BUILD)/final.odb" \
   "GATE_WORK=build/checks/drop_gate_shift scripts/gate_sim.sh shift $(DROP_BUILD)/final.odb"
 

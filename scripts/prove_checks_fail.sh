@@ -87,6 +87,13 @@ fi
 expect_failure "skew limit" "slow/skew/block" "$work/skew.log" \
     openroad -no_splash -exit -python scripts/clock_tree.py "$clock_tree" --corner slow --max-block-skew 1
 
+# Loop slack without the views folder, and with a map flop pattern that matches no register
+rm -rf "$work/no_views"
+expect_failure "missing SPEF" "readable" "$work/loop_spef.log" \
+    openroad -no_splash -exit -python scripts/loop_slack.py "$database" --spef-dir "$work/no_views" --min-slack 100
+expect_failure "no map flops" "endpoints/map_flops" "$work/loop_pattern.log" \
+    openroad -no_splash -exit -python scripts/loop_slack.py "$database" --estimate --map-flops "u_main/u_rename_stage.no_such_register*"
+
 # Vt mix with every LVT cell turned SLVT
 sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' "$netlist" >"$work/slvt.v"
 expect_failure "all SLVT" "slvt_share" "$work/slvt.log" python3 scripts/vt_mix.py "$work/slvt.v"

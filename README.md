@@ -145,7 +145,8 @@ run in one go from the global route. `.ci/run` installs what CI needs and runs `
 The project's own checks cover what `signoff` does not: `scripts/check_floorplan.py` (utilization, fences,
 keep-outs, pin side and order, macro orientation, the 2:1 die, scan, routing layers, and with `--base` the
 macro places, die, core and pins of a base database), `scripts/clock_tree.py` (insertion and skew per copy, top
-level and block, SRAM clock lead), `scripts/vt_mix.py`, `scripts/cell_count.py`, and `scripts/gate_sim.sh` (a
+level and block, SRAM clock lead), `scripts/loop_slack.py` (the allocation loop's worst setup slack at SS into the
+map flops and the free lists' head buffers, against the 100 ps reserve), `scripts/vt_mix.py`, `scripts/cell_count.py`, and `scripts/gate_sim.sh` (a
 four-state Icarus run of the netlist in which no control output is unknown after reset, repeated from every flop
 at 0 and at 1 with the control outputs compared, and a scan shift through every chain). `scripts/prove_checks_fail.sh` shows each of them failing on a damaged input.
 `scripts/layout_picture.py` draws the layout picture, `scripts/route_markers.py` bins the router's markers by
