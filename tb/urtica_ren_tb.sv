@@ -358,6 +358,16 @@ module urtica_ren_tb;
   logic [31:0] reg_rdata_previous;
   int         reg_reset_cycles;
 
+  // Retires and resolves across the reset rebuild, by cycle offset from the release of core_rst_n
+  bit         rebuild_probe;
+  logic [63:0] rebuild_retire_offsets;
+  logic [63:0] rebuild_resolve_offsets;
+  bit         rebuild_retire_at_rise;
+  bit         rebuild_resolve_at_rise;
+  bit         rebuild_resolve_unmodelled;
+  int         rebuild_retires_driven;
+  int         rebuild_resolves_driven;
+
   //--------------------------------------------------------------------------
   // Reporting
 
@@ -995,6 +1005,7 @@ module urtica_ren_tb;
     retiring.delete();
     directed_retire_valid = 0;
     directed_resolve_valid = 0;
+    rebuild_resolve_unmodelled = 0;
 
     // Resets requested by the test
     if (core_reset_request == 1) begin
@@ -1088,6 +1099,11 @@ module urtica_ren_tb;
       flush_resolve_last_cycle = cycle;
     end
 
+    // Retires and resolves from the release of core_rst_n up to the cycle in which decode_ready rises
+    if (rebuild_probe && core_rst_n && (core_reset_active || core_rebuilding)) begin
+      drive_rebuild_probe();
+    end
+
     // Dispatch ready
     ready_from_valid = 0;
     if (ready_on_flush && flush_req) begin
@@ -1115,6 +1131,45 @@ module urtica_ren_tb;
         4: dispatch_ready = dispatch_valid_seen && ($urandom_range(99, 0) >= ready_low_pct);
         default: dispatch_ready = 1;
       endcase
+    end
+  endfunction
+
+  // Retire f5 on tag 100, which the FP free list still holds, and mispredict any ID. Only those in the
+  // cycle in which decode_ready rises may act. The scoreboard models neither, because no op has been
+  // handed out and no checkpoint written since the reset, and the test supplies what they leave.
+  function automatic void drive_rebuild_probe();
+    bit rise;
+    int offset;
+    bit retire_now;
+    bit resolve_now;
+    rise = core_rebuilding && decode_ready;
+    offset = core_reset_active ? 0 : cycle - core_release_cycle;
+    if (rise) begin
+      retire_now = rebuild_retire_at_rise;
+      resolve_now = rebuild_resolve_at_rise;
+      rebuild_probe = 0;
+    end else begin
+      retire_now = offset < 64 && rebuild_retire_offsets[offset];
+      resolve_now = offset < 64 && rebuild_resolve_offsets[offset];
+    end
+    if (retire_now) begin
+      op_t op;
+      op = '0;
+      op.arch = 6'd37;
+      op.tag = 7'd100;
+      op.has_dst = 1;
+      retiring.delete();
+      retiring.push_back(op);
+      drive_retires(4'b0001);
+      retiring.delete();
+      rebuild_retires_driven++;
+    end
+    if (resolve_now) begin
+      resolve_valid = 1;
+      resolve_mispredict = 1;
+      resolve_ckpt_id = rise ? 5'd0 : 5'(offset % NUM_CHECKPOINTS);
+      rebuild_resolve_unmodelled = rise;
+      rebuild_resolves_driven++;
     end
   endfunction
 
@@ -1401,7 +1456,9 @@ module urtica_ren_tb;
       bit new_mispredict;
       new_mispredict = 0;
       if (resolve_valid && !flush_req && !flush_active) begin
-        model_resolve(resolve_ckpt_id, resolve_mispredict);
+        if (!rebuild_resolve_unmodelled) begin
+          model_resolve(resolve_ckpt_id, resolve_mispredict);
+        end
         if (resolve_mispredict) begin
           new_mispredict = 1;
           discarded_groups += accepted_q.size();
@@ -1836,6 +1893,7 @@ module urtica_ren_tb;
   endtask
 
   task automatic run_backpressure();
+    run_dispatch_drops();
     set_random_traffic();
     decode_pct = 90;
     ready_mode = 1;
@@ -2742,6 +2800,8 @@ module urtica_ren_tb;
     set_random_traffic();
     wait_cycles(200);
     quiesce("after scan_mode");
+
+    run_reset_rebuild();
   endtask
 
   task automatic run_regport();
@@ -3095,6 +3155,262 @@ module urtica_ren_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Reset rebuild and dispatch drop runs
+
+  // One group of a run that takes the 96 FP reset tags. Lanes write f16 to f31 and the sources read
+  // x0 to x31 and f0 to f15, which no lane writes, so every source shows the reset mapping.
+  function automatic group_t rebuild_group(int number, int lanes);
+    group_t g;
+    g = '0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      g.lane_valid[lane] = 1;
+      g.dst_valid[lane] = 1;
+      g.dst_arch[6 * lane +: 6] = 6'(48 + (4 * number + lane) % 16);
+    end
+    for (int k = 0; k < 3 * lanes; k++) begin
+      g.src_valid[k] = 1;
+      g.src_arch[6 * k +: 6] = 6'((12 * number + k) % 48);
+    end
+    return g;
+  endfunction
+
+  // Two FP and two integer writes, reading f5 and registers at both ends of each class
+  function automatic group_t rebuild_check_group();
+    group_t g;
+    g = '0;
+    g.lane_valid = 4'hF;
+    g.dst_valid = 4'hF;
+    g.dst_arch = {6'd7, 6'd6, 6'd39, 6'd38};
+    g.src_valid = 12'hFFF;
+    g.src_arch = {6'd37, 6'd63, 6'd31, 6'd0, 6'd32, 6'd37, 6'd5, 6'd62, 6'd1, 6'd33, 6'd0, 6'd37};
+    return g;
+  endfunction
+
+  task automatic wait_groups_dispatched(int count, int limit, string what);
+    int target;
+    int waited;
+    target = dispatched_groups + count;
+    waited = 0;
+    while (dispatched_groups < target) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d of %0d groups dispatched within %0d cycles", what, count - (target - dispatched_groups),
+                       count, limit));
+        return;
+      end
+    end
+  endtask
+
+  // One core reset with the given retires and resolves, then the FP list, a recovery and the mapping after it
+  task automatic rebuild_case(string name, logic [63:0] retire_offsets, logic [63:0] resolve_offsets, bit at_rise,
+                              int retires_wanted, int resolves_wanted);
+    int retires_before;
+    int resolves_before;
+    int dispatched_before;
+    logic [6:0] fp_first [2];
+    logic [6:0] f5_tag;
+    note($sformatf("[%0d] reset_rebuild: %s", cycle, name));
+    traffic_random = 0;
+    retire_enable = 0;
+    resolve_enable = 0;
+    core_reset_request = 1;
+    wait_cycles(4);
+
+    // Queue the groups so that the first is taken in the cycle in which decode_ready rises
+    if (at_rise) begin
+      send_fifo.push_back(make_sent(rebuild_group(0, 4)));
+    end else begin
+      for (int i = 0; i < 25; i++) begin
+        send_fifo.push_back(make_sent(rebuild_group(i, i < 24 ? 4 : 1)));
+      end
+    end
+    rebuild_retire_offsets = retire_offsets;
+    rebuild_resolve_offsets = resolve_offsets;
+    rebuild_retire_at_rise = at_rise;
+    rebuild_resolve_at_rise = at_rise;
+    retires_before = rebuild_retires_driven;
+    resolves_before = rebuild_resolves_driven;
+    dispatched_before = dispatched_groups;
+    rebuild_probe = 1;
+    core_reset_request = -1;
+    wait_cycles(1);
+    wait_decode_ready(200, name);
+    if (rebuild_probe) begin
+      fail($sformatf("%s: decode_ready rose without the bench seeing it", name));
+      rebuild_probe = 0;
+    end
+
+    // A negative count asks for one in every cycle of the rebuild
+    if (retires_wanted < 0) begin
+      retires_wanted = reset_rebuild_cycles;
+    end
+    if (resolves_wanted < 0) begin
+      resolves_wanted = reset_rebuild_cycles;
+    end
+    if (rebuild_retires_driven - retires_before != retires_wanted ||
+        rebuild_resolves_driven - resolves_before != resolves_wanted) begin
+      fail($sformatf("bench: %s drove %0d retires and %0d resolves, expected %0d and %0d (rebuild of %0d cycles)", name,
+                     rebuild_retires_driven - retires_before, rebuild_resolves_driven - resolves_before, retires_wanted,
+                     resolves_wanted, reset_rebuild_cycles));
+    end
+
+    if (at_rise) begin
+      // The retire commits f5 on tag 100. The mispredict drops the group taken with it, and the map and
+      // heads that it restores are left to the recovery, which rebuilds both lists from the retirement map.
+      retire_map[37] = 7'd100;
+      wait_cycles(20);
+      if (dispatched_groups != dispatched_before || offer_valid || send_fifo.size() > 0) begin
+        fail($sformatf("%s: the group taken at decode with the mispredict was not dropped", name));
+      end
+      fp_first = '{7'd5, 7'd32};
+      f5_tag = 7'd100;
+    end else begin
+      // The 96 FP reset tags go out in order, and the last group waits for a tag that never comes
+      wait_groups_dispatched(24, 200, name);
+      wait_cycles(30);
+      if (dispatched_groups != dispatched_before + 24 || accepted_q.size() != 1 || free_count(1) != 0) begin
+        fail($sformatf("%s: %0d groups dispatched with %0d waiting and %0d FP tags free, expected 24 with one waiting on an empty list",
+                       name, dispatched_groups - dispatched_before, accepted_q.size(), free_count(1)));
+      end
+      fp_first = '{7'd32, 7'd33};
+      f5_tag = 7'd5;
+    end
+
+    // After a recovery the maps and lists are those of the retirement map that the rebuild reads
+    trigger_output_mismatch(name);
+    if (free_slot[1][free_head[1] % FREE_SLOTS] != fp_first[0] || free_slot[1][(free_head[1] + 1) % FREE_SLOTS] != fp_first[1] ||
+        free_slot[0][free_head[0] % FREE_SLOTS] != 7'd32 || spec_map[37] != f5_tag) begin
+      fail($sformatf("%s: the scoreboard rebuilt FP tags %0d, %0d, integer tag %0d and f5 on %0d, expected %0d, %0d, 32 and %0d",
+                     name, free_slot[1][free_head[1] % FREE_SLOTS], free_slot[1][(free_head[1] + 1) % FREE_SLOTS],
+                     free_slot[0][free_head[0] % FREE_SLOTS], spec_map[37], fp_first[0], fp_first[1], f5_tag));
+    end
+    send_fifo.push_back(make_sent(rebuild_check_group()));
+    wait_groups_dispatched(1, 100, {name, ", after the recovery"});
+  endtask
+
+  task automatic run_reset_rebuild();
+    int window;
+    int first_id;
+    note($sformatf("[%0d] reset_rebuild: checkpoint 0 written before the resets", cycle));
+    quiesce("before the reset rebuild cases");
+    core_reset(4);
+    wait_decode_ready(200, "before the reset rebuild cases");
+    resolve_enable = 0;
+    dispatch_branch_groups(1, first_id);
+    if (first_id != 0) begin
+      fail($sformatf("bench: the branch group after a reset took checkpoint %0d", first_id));
+    end
+    quiesce("after checkpoint 0");
+
+    // Both in every cycle of the rebuild, which gives its length
+    rebuild_case("retire and mispredict in every cycle of the rebuild", '1, '1, 0, -1, -1);
+    window = reset_rebuild_cycles;
+    note($sformatf("[%0d] reset_rebuild: %0d cycles from the release to decode_ready, retires and resolves in each ignored",
+                   cycle, window));
+    if (window < 1 || window > 64) begin
+      fail($sformatf("reset rebuild of %0d cycles", window));
+      return;
+    end
+
+    // Then each alone at each offset, and both in the cycle in which decode_ready rises
+    for (int offset = 0; offset < window; offset++) begin
+      rebuild_case($sformatf("retire at offset %0d", offset), 64'(1) << offset, '0, 0, 1, 0);
+    end
+    for (int offset = 0; offset < window; offset++) begin
+      rebuild_case($sformatf("mispredict at offset %0d", offset), '0, 64'(1) << offset, 0, 0, 1);
+    end
+    rebuild_case($sformatf("retire and mispredict at offset %0d, with decode_ready high", window), '0, '0, 1, 1, 1);
+    note($sformatf("[%0d] reset_rebuild: %0d retires and %0d mispredicts ignored in %0d rebuilds, both acted in the cycle decode_ready rose",
+                   cycle, rebuild_retires_driven - 1, rebuild_resolves_driven - 1, 2 * window + 1));
+    quiesce("after the reset rebuild cases");
+  endtask
+
+  // Bubbles around isolated one-cycle drops of dispatch_ready in the sustained workload
+  task automatic run_dispatch_drops();
+    int spacing [10];
+    int drops [$];
+    int next_drop;
+    int last_cycle;
+    int bubbles;
+    int held;
+    int ready_low;
+    int ready_low_since_drop;
+    int ready_low_worst;
+    int ready_low_before;
+    set_random_traffic();
+    decode_pct = 100;
+    dense_pct = 50;
+    branch_pct = 0;
+    retire_pct = 100;
+    retire_full = 1;
+    retire_sparse = 0;
+    note($sformatf("[%0d] dispatch_drops: sustained workload", cycle));
+    wait_cycles(100);
+
+    // Drops at varied spacing, after 20 cycles that must already run at full rate
+    spacing = '{13, 17, 14, 22, 19, 26, 15, 31, 18, 24};
+    drops.delete();
+    last_cycle = cycle + 20;
+    foreach (spacing[i]) begin
+      drops.push_back(last_cycle);
+      last_cycle += spacing[i];
+    end
+    note($sformatf("[%0d] dispatch_drops: %0d drops from cycle %0d to %0d", cycle, drops.size(), drops[0],
+                   drops[drops.size() - 1]));
+    next_drop = 0;
+    bubbles = 0;
+    held = 0;
+    ready_low = 0;
+    ready_low_since_drop = 0;
+    ready_low_worst = 0;
+    ready_low_before = 0;
+    while (cycle < last_cycle) begin
+      if (next_drop < drops.size() && cycle + 1 == drops[next_drop]) begin
+        hold_ready_cycles = 1;
+      end
+      @(cycle_done);
+      if (next_drop < drops.size() && cycle == drops[next_drop]) begin
+        if (dispatch_ready) begin
+          fail("bench: dispatch_ready high in a drop cycle");
+        end
+        next_drop++;
+        ready_low_since_drop = 0;
+      end else if (!dispatch_ready) begin
+        fail("bench: dispatch_ready low outside a drop cycle");
+      end
+      if (!dispatch_valid) begin
+        bubbles++;
+        note($sformatf("[%0d] dispatch_drops: dispatch_valid low, %0d cycles after the drop at %0d", cycle,
+                       next_drop > 0 ? cycle - drops[next_drop - 1] : -1, next_drop > 0 ? drops[next_drop - 1] : -1));
+      end else if (!dispatch_ready) begin
+        held++;
+      end
+      if (!decode_ready) begin
+        ready_low++;
+        ready_low_since_drop++;
+        if (next_drop == 0) begin
+          ready_low_before++;
+        end
+        if (ready_low_since_drop > ready_low_worst) begin
+          ready_low_worst = ready_low_since_drop;
+        end
+      end
+    end
+    note($sformatf("[%0d] dispatch_drops: %0d drops, %0d dispatch bubbles, %0d groups held, decode_ready low in %0d cycles (at most %0d after one drop, %0d before the first)",
+                   cycle, drops.size(), bubbles, held, ready_low, ready_low_worst, ready_low_before));
+    if (bubbles != 0 || held != drops.size()) begin
+      fail($sformatf("%0d one-cycle drops of dispatch_ready cost %0d dispatch cycles, expected %0d", drops.size(),
+                     bubbles + held, drops.size()));
+    end
+    if (ready_low_worst > 1 || ready_low_before != 0) begin
+      fail($sformatf("decode_ready low in %0d cycles after one drop of dispatch_ready (%0d before the first drop), at most 1 allowed",
+                     ready_low_worst, ready_low_before));
+    end
+    quiesce("after the dispatch drops");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Start-up
 
   function automatic void init_state();
@@ -3225,6 +3541,14 @@ module urtica_ren_tb;
     refill_accept_cycle = 0;
     refill_low[0] = 0;
     refill_low[1] = 0;
+    rebuild_probe = 0;
+    rebuild_retire_offsets = '0;
+    rebuild_resolve_offsets = '0;
+    rebuild_retire_at_rise = 0;
+    rebuild_resolve_at_rise = 0;
+    rebuild_resolve_unmodelled = 0;
+    rebuild_retires_driven = 0;
+    rebuild_resolves_driven = 0;
     model_reset();
   endfunction
 
@@ -3328,6 +3652,8 @@ module urtica_ren_tb;
       "lockstep": run_lockstep();
       "dispatch_handshake": run_dispatch_handshake();
       "head_refill": run_head_refill();
+      "reset_rebuild": run_reset_rebuild();
+      "dispatch_drops": run_dispatch_drops();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
