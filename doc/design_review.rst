@@ -24,7 +24,8 @@ covers the finding has been made. Bench results are from ``signoff run --only be
      - Two-entry pin stage advanced on the live pin, R3 popped on a registered ready, a pin stage per copy, and
        the compare taken after both pin stages.
      - Bench backpressure (random and single-cycle ready drops in mid-stream, every group delivered once, no
-       flush)
+       flush), and ten isolated one-cycle drops in the sustained workload, each costing one dispatch cycle and at
+       most one cycle of ``decode_ready``
      - passes (bench, frozen RTL)
    * - O2
      - A group loaded into the pin stage in the mispredict cycle r is taken at r+1, and its tags are given out
