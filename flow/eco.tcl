@@ -67,11 +67,36 @@ if {[dict size $clock_swaps] > 0 && [sta::worst_slack_scene [sta::find_scene slo
 }
 
 # Take the allocation loop on to its reserve by more swaps, then time with the plain constraints again
+set hold_before [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [$inst getMaster]
+}
 reserve_loop_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
 report_loop_margin eco_reserve
 release_loop_margin
 report_corners eco_reserve_plain
+
+# Undo those swaps if they cost hold below 5 ps or setup below zero, since a faster cell on the loop also
+# shortens the hold paths that share it, and no buffer can be added after the route
+set hold_after [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set setup_after [sta::worst_slack_scene [sta::find_scene slow] max]
+if {($hold_after < $hold_before && $hold_after < 5e-12) || ($setup_after < $setup_before && $setup_after < 0)} {
+  set undone 0
+  foreach inst [$block getInsts] {
+    set master [dict get $masters_before [$inst getName]]
+    if {[$inst getMaster] ne $master} {
+      if {![$inst swapMaster $master]} {
+        error "eco: [$inst getName] could not go back to [$master getName]"
+      }
+      incr undone
+    }
+  }
+  puts "eco: the loop's swaps cost hold or setup, so its $undone swaps are undone"
+  report_corners eco_reserve_undone
+}
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
 

@@ -40,7 +40,11 @@ commit d56c6a4 from an empty build folder on a new machine. Record 18 holds the 
 r19 (patches of commit abd6ec5, flow of commit 297e36c, 12 threads) to the first repair round at global route, lost
 with the machine; runs r21 (an uncommitted version of commit 9211a7a's free-list change) and r22 (commit 9211a7a),
 placed on 4 threads beside run r20. The final revision's RTL column names the commit of its patches; its slack and
-area are from its stages' own reports.
+area are from its stages' own reports. Record 19 holds run r23 (the flow and RTL of commit b6d678f to the clock
+tree, 8 threads), run r24 (placement repair with the allocation loop held to its reserve, 4 threads), run r25
+(``make gds`` of commit b265cfb from an empty build folder, RTL of commit 75efde0) and run r26 (the final
+revision, patches of commit 75efde0, 3 threads, to global route). From run r24 on, the loop's registers carry the
+reserve in repair, and WNS figures marked so in the record are against it; the others are plain.
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -109,4 +113,13 @@ r21 (none)  placement      +23.5    0.0      n/a   n/a      n/a    16,321 placed
 r22 9211a7a placement      +13.5    0.0      n/a   n/a      n/a    16,048 placed 4 threads, ``18_final_revision_timing.rst``
 r22 9211a7a clock tree     -6.1     -32.3    +0.7  n/a      n/a    n/a           4 threads, ``18_final_revision_timing.rst``
 r22 9211a7a global route   -179.7   -130,222 -29.9 0        n/a    n/a           before repair, stopped, ``18_final_revision_timing.rst``
+r23 b6d678f placement      +32.2    0.0      n/a   n/a      n/a    15,099 placed 8 threads, ``19_reset_rebuild_and_loop_reserve.rst``
+r23 b6d678f clock tree     -8.6     -18.4    +13.3 n/a      n/a    n/a           8 threads, loop +22.3, ``19_reset_rebuild_and_loop_reserve.rst``
+r24 b6d678f placement      +32.2    0.0      n/a   n/a      n/a    15,099 placed loop reserve, 4 threads, ``19_reset_rebuild_and_loop_reserve.rst``
+r25 75efde0 placement      +30.3    0.0      n/a   n/a      n/a    15,018 placed loop +130.4, ``19_reset_rebuild_and_loop_reserve.rst``
+r25 75efde0 clock tree     -8.1     -30.2    +10.0 n/a      n/a    n/a           loop +77.6, ``19_reset_rebuild_and_loop_reserve.rst``
+r25 75efde0 global route   +3.6     0.0      +15.0 0        n/a    n/a           second round, loop +112.9, ``19_reset_rebuild_and_loop_reserve.rst``
+r26 75efde0 placement      +29.4    0.0      n/a   n/a      n/a    16,016 placed final revision, 3 threads, ``19_reset_rebuild_and_loop_reserve.rst``
+r26 75efde0 clock tree     -15.9    -88.0    +7.0  n/a      n/a    n/a           with the reserve, ``19_reset_rebuild_and_loop_reserve.rst``
+r26 75efde0 global route   -24.3    -70.8    +14.5 0        n/a    n/a           second round, loop +113.9, ``19_reset_rebuild_and_loop_reserve.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
