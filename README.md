@@ -20,22 +20,19 @@ and the records of the runs that decided something.
 
 ## Status
 
-The base revision is signed off by `signoff`: run r17 ended `SIGNOFF PASS urtica_ren: 28 passed` (record 16,
-`runs/16_router_patches.rst`; `runs/signoff.csv` holds its figures). Its database is run r16's route (flow of
-commit f6d86dd from an empty build folder through the global route in record 15, RTL of commit 95614b1) with the
-ECO, finishing stage and sign-off of commit 6ce29a9. The project's own checks pass on it, except the clock tree's
-insertion delay (497.3 ps at SS against 450 ps), which stays open in `signoff/pending`. No `make signoff` of one
-commit has yet run from an empty build folder to that verdict. The closing run r20 (`make signoff` of commit
-d56c6a4 from an empty build folder, record 17) repeated run r16's figures stage by stage through the detailed
-route, which ended at 0 violations after pass 7 with run r16's marker count at every pass, in 3 h 3 min on a
-machine slower than run r16's; its ECO and finishing stage gave run r17's figures (+7.8 ps SS setup, +6.4 ps FF
-hold), and its `signoff` run was stopped by the session's end after passing lock, size, crossings and equiv, so it
-has no verdict and its own checks did not run. Run r18, the same from commit 297e36c, was lost
-with its machine during the route.
+The base revision's RTL changed after its last sign-off: T0 now ignores retires and resolves during the reset
+rebuild, and the input queue counts the grants still outstanding, so that a one-cycle drop of `dispatch_ready`
+costs one cycle (commit 75efde0, record 19). The flow holds the allocation loop to its 100 ps reserve in every
+repair (record 19). Run r25 lays out that RTL from an empty build folder (`make gds` of commit b265cfb with the ECO
+of commit f348c34): its second global-route round ended at +3.6 ps at SS with the loop at +112.9 ps. Its detailed
+route, ECO and `signoff` run are described under Targets and results as far as they ran. Run r17's sign-off
+(`SIGNOFF PASS urtica_ren: 28 passed`, record 16) was of the RTL before commit 75efde0 and no longer covers the
+base.
 
-The base revision's RTL is frozen at commit ba1d076 with two later changes: `NUM_CHECKPOINTS` = 24 (commit 18266de,
-from the review of the first full pass), and a reset gate that synthesis keeps apart for each retirement map
-entry's parity bit (commit 95614b1), so that the four-state reset run resolves (record 15). The outline is the die
+The base revision's RTL is frozen at commit ba1d076 with three later changes: `NUM_CHECKPOINTS` = 24 (commit
+18266de, from the review of the first full pass), a reset gate that synthesis keeps apart for each retirement map
+entry's parity bit (commit 95614b1), so that the four-state reset run resolves (record 15), and the reset-rebuild
+and grant-count fixes of commit 75efde0 (record 19). The outline is the die
 263.52 x 131.76 um (2:1) around the core 259.2 x 129.6 um.
 
 How it got there, by record:
@@ -60,15 +57,21 @@ How it got there, by record:
   (`flow/clock_eco.tcl`): 392 clock cells and 24 data-path cells, after which the copy's skew is 63.4 ps (record 16).
 - The four-state reset run resolves since the parity reset gates (record 15); the mutant run's new survivor from
   that change got a test (record 15).
+- Allocation loop. Repair worked to zero slack everywhere, so the loop kept what was left of the cycle: +7.8 ps in
+  run r17, after the clock tree had clocked its launching flop 58.5 ps late and the global-route rounds had put hold
+  buffers on it. The loop's registers now carry the reserve as their own setup uncertainty in every repair before
+  the route and in the ECO's last swaps, and the other stages and `signoff` time with the plain constraints
+  (record 19).
 
 The final revision's RTL, bench and sign-off configuration exist, and its bench, coverage and mutants pass in
 `signoff` on the patched RTL. Its layout runs the base's flow scripts unchanged on the patched RTL, so its die,
 core, fences, pins, macro places and grid are the base's. Its first run to global route (run r19) missed setup at
-SS by 94.8 ps on two paths that the patches had lengthened, the shared-tag entries' clock gate enables and the
-free lists' fill end; commit 9211a7a takes both off those paths (record 18). Placed on 4 threads after that (run
-r22), it has 115,681 synthesized cells (+6.6% on the base) at 48% of the core and +13.5 ps of slack, on the fill
-gather that is the base's worst placed path too. Its clock tree, routing, views and sign-off have not been run to
-the end.
+SS by 94.8 ps on two paths that the patches had lengthened; commit 9211a7a takes both off those paths (record 18),
+and commit 75efde0 registers the shared-tag table's room flag, which started its worst global-route path. Run r26
+(3 threads, record 19) took it to global route with the loop held to its reserve: 115,121 synthesized cells (+6.3%
+on the base), +29.4 ps placed, and -24.3 ps at SS after the second repair round on three sequencer flops
+(`u_recovery.decode_ready`, `checker_ready`, `took_checker`), with the loop at +113.9 ps. Its detailed route,
+views and sign-off have not been run.
 
 ## Targets and results
 
@@ -215,3 +218,9 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   compare, but not a compare that keeps the injected flip and drops the real exclusive-or of those bits.
 - The macros' power comes from the fakeram views, so every power and drop figure is an estimate.
 - The bench's retire driver keeps the rule that an op retires six or more cycles after dispatch, and checks it.
+- In its acting case the bench's `reset_rebuild` test sends a retire and a mispredict in the cycle in which
+  `decode_ready` first rises after a reset, which no core could send then (no tag or checkpoint has been handed
+  out), so the scoreboard does not model them and the test checks their effect itself.
+- The allocation loop is held to its reserve by a setup uncertainty on its registers in repair, which makes
+  repair work on its paths. The clock tree is built without it: the free lists' fetch flop, where the loop's worst
+  paths start, was clocked 58.5 ps after the map flops in run r23, and no step brings it earlier.
