@@ -205,3 +205,82 @@ proc clock_eco_undo {chosen} {
   }
   report_corners clock_eco_undone
 }
+
+# Bring the capture clock of a failing hold path at FF earlier
+#
+# The tree is trimmed on estimated wires, and the route can leave a capture branch later than a launch branch that
+# sits nearer the root: on run r25's route, flops under a top-level buffer whose output net took 66 ps at FF missed
+# hold by up to 6.8 ps from u_main's input-queue head register (record 19). For the worst hold endpoint, each LVT
+# clock cell of the capture branch below the point where it leaves the launch branch is tried from the top down,
+# and a swap to SLVT is kept only if the endpoint gains, the block's worst hold at FF does not fall, and setup at SS,
+# hold at SS and the allocation loop's slack stay at least where they were or at their limits.
+proc clock_eco_hold_figures {loop_pins} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set loop [get_property [lindex [find_timing_paths -path_delay max -to $loop_pins -scenes slow] 0] slack]
+  return [list [sta::worst_slack_scene $fast min] [sta::worst_slack_scene $slow max] \
+    [sta::worst_slack_scene $slow min] $loop]
+}
+
+proc clock_eco_hold_slack {pin} {
+  return [get_property [lindex [find_timing_paths -path_delay min -to $pin -scenes fast] 0] slack]
+}
+
+proc clock_eco_hold {} {
+  set scale [expr {[sta::unit_scale time] / 1e-12}]
+
+  # Stop at 5 ps, the margin that the ECO keeps for hold elsewhere (worst_slack_scene gives seconds)
+  set margin 5e-12
+  set loop_pins {}
+  foreach pattern [loop_registers] {
+    lappend loop_pins {*}[get_pins -quiet $pattern/D]
+  }
+  set chosen {}
+  set tried {}
+  for {set round 0} {$round < 40} {incr round} {
+    lassign [clock_eco_hold_figures $loop_pins] hold setup slow_hold loop
+    if {$hold >= $margin} break
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0]
+    set end_pin [get_property $path endpoint]
+    set end_slack [get_property $path slack]
+    set capture [sta::sta_to_db_pin $end_pin]
+    set launch [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$capture ne "NULL"} { set capture [$capture getInst] }
+    if {$launch ne "NULL"} { set launch [$launch getInst] }
+    if {$capture eq "NULL" || $launch eq "NULL" || [$capture findITerm CLK] eq "NULL" || [$launch findITerm CLK] eq "NULL"} {
+      puts "clock_eco: [get_full_name $end_pin] is not a register to register path, no hold swap"
+      break
+    }
+    set launch_cells [clock_eco_path [$launch findITerm CLK]]
+    set candidates {}
+    foreach inst [lreverse [clock_eco_path [$capture findITerm CLK]]] {
+      if {$inst in $launch_cells || [$inst getName] in $tried} continue
+      if {[clock_eco_fast_master [$inst getMaster]] eq ""} continue
+      lappend candidates $inst
+    }
+    set kept 0
+    foreach inst $candidates {
+      set old [$inst getMaster]
+      set new [[ord::get_db] findMaster [clock_eco_fast_master $old]]
+      lappend tried [$inst getName]
+      $inst swapMaster $new
+      lassign [clock_eco_hold_figures $loop_pins] hold_new setup_new slow_hold_new loop_new
+      set gain [expr {[clock_eco_hold_slack $end_pin] - $end_slack}]
+      if {$gain > 0.1 / $scale && $hold_new >= $hold && $setup_new >= min($setup, 0.0)
+          && $slow_hold_new >= min($slow_hold, 0.0) && $loop_new >= min($loop, 100.0 / $scale)} {
+        dict set chosen [$inst getName] [list [$old getName] [$new getName]]
+        puts [format "clock_eco: %s to %s for hold at %s, +%.1f ps there, FF hold %.1f ps" [$inst getName] \
+          [$new getName] [get_full_name $end_pin] [expr {$gain * $scale}] [expr {$hold_new * 1e12}]]
+        set kept 1
+        break
+      }
+      $inst swapMaster $old
+    }
+    if {!$kept} {
+      puts "clock_eco: no clock cell swap helps hold at [get_full_name $end_pin]"
+      break
+    }
+  }
+  report_corners clock_eco_hold
+  return $chosen
+}

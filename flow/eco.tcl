@@ -97,6 +97,10 @@ if {($hold_after < $hold_before && $hold_after < 5e-12) || ($setup_after < $setu
   puts "eco: the loop's swaps cost hold or setup, so its $undone swaps are undone"
   report_corners eco_reserve_undone
 }
+
+# Bring late capture clocks of failing hold paths earlier, by the same swaps of clock cells
+set hold_swaps [clock_eco_hold]
+puts "eco: [dict size $hold_swaps] clock cells swapped for hold"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
 
