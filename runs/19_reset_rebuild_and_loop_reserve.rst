@@ -125,7 +125,37 @@ clone with an empty build folder, stages on 12 threads:
 The stages took 20 min from synthesis to the clock tree's end, 46 min for the first global-route round and 7 min
 for the second and the shift-mode stage. The design's figures at the clock tree are run r20's, and the second round
 ends positive where run r20's ended at -10.2 ps, so holding the loop cost the rest of the design nothing at global
-route. The detailed route started at 22:06.
+route.
+
+The detailed route (14 threads) took 1 h 47 min and ended at 0 violations after pass 14, against pass 7 in runs r16
+and r20: 40,486 markers after pass 0, 8,098 after pass 1, 6,366, 274, 42, 42, 6, 6, 5, 5, then 3, 3, 1 and 0
+(``runs/reports/r25_route_summary.txt``). It has 1,264,778 um of wire and 1,560,170 vias, with a peak of 44.5 GB.
+
+On the ECO's extraction the routed design had +22.1 ps of SS setup, the loop +110.9 ps, and SS hold +17.6 ps, but
+FF hold -6.8 ps (TNS -35.5 ps) on paths from u_main's input-queue head register (``u_input_queue.head_entry``)
+into the checkpoint store's staging and head registers (scan inputs) and the output queue's first entry
+(``runs/reports/r25_final_worst_hold.txt``). The head register's clock arrives at FF at 233 to 240 ps through
+``clkbuf_3_1__f_core_clk``; the capture flops' at 305 to 323 ps under ``clkbuf_3_0__f_core_clk``, whose output net
+took 66 to 71 ps at FF. The global route had these paths at +15 ps; the route took 22 ps of it, against about 7 ps
+in run r20. The ECO's loop step made no swap (the loop already had its reserve), and no swap can add a hold
+buffer after the route.
+
+Commit d3e26eb adds a hold step to the clock ECO: for the worst hold endpoint at FF it tries the capture branch's
+LVT clock cells below the point where that branch leaves the launch branch, top down, and keeps an SLVT swap only if
+the endpoint gains and the block's worst FF hold, SS setup, SS hold and the loop's slack do not fall below where
+they were (or their limits), until FF hold reaches 5 ps. A trial of the step on run r25's routed database, with a
+units slip that let it run on past the 5 ps, made 23 swaps (``clkbuf_3_0__f_core_clk`` first, +4.6 ps at the worst
+endpoint) and ended at FF hold +8.9 ps, SS setup +22.1 ps and SS hold +20.7 ps.
+
+Run r25's ECO was then made again with commit d3e26eb (``make gds`` in the same build folder, which reran only the
+ECO, finishing and GDS stages): the hold step swapped 14 clock cells to SLVT, starting with
+``clkbuf_3_0__f_core_clk`` (+4.6 ps at ``u_main/u_checkpoint_store.staging_id[0]``), and stopped at FF hold +5.3
+ps. The finishing stage read SS setup +22.1 ps, SS hold +20.7 ps, FF hold +5.3 ps, FF setup +328.5 ps, every SRAM
+input holding at FF by at least 51.4 ps, 0 router violations and 16,447 um² of cells (49%). The worst setup path
+is now the core reset synchronizer's fanout into ``u_main/u_retire_map.g_entry[27]``'s clock gate enable
+(``runs/reports/r25_final_worst_setup.txt``). The project's floorplan, Vt and cell checks pass on it: 47 of 47
+floorplan items (42.7% of the core at the start, 48.6% routed; fences apart and filled as specified, 444 pins in
+order), SLVT 10.8% of 123,884 cells, 9,255 flops.
 
 The final revision on the same flow
 -----------------------------------

@@ -12,7 +12,7 @@ There are two revisions. The base revision is built from `rtl/`. The final revis
 elimination, as the patches in `eco/` applied to a copy of the base RTL and bench, and keeps the base's outline,
 pins and macro places.
 
-![Base layout of run r17, the signed-off database (`make picture`): main copy blue, checker green, top level orange, darker where cells are denser; macros purple, pins red](doc/images/layout.png)
+![Base layout of run r25 (`make picture`): main copy blue, checker green, top level orange, darker where cells are denser; macros purple, pins red](doc/images/layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the reviews
 are in `doc/design_review.rst`, and the integrator's guide is `doc/integration.rst`. `runs/` holds the run table
