@@ -167,7 +167,8 @@ specification and, where the part is built, by a bench test on the frozen RTL.
 
 The review also worked through the in-group dependency check, two retiring lanes on one register, checkpoint
 release, the input queue, the two-cycle input delay, the port count against the south edge (444 pins on 192 um),
-the port budgets at both corners, the allocation loop (about 650 ps of about 1,170 ps) and the restore bound
+the port budgets at both corners, the allocation loop (estimated at about 650 ps of about 1,170 ps, which the layout did not bear out, as the
+specification's section Pipeline gives) and the restore bound
 (renaming in r+3 or r+4 against r+5), and found them holding.
 
 Review of the first full pass

@@ -129,9 +129,11 @@ take a new tag, a checkpoint is free if the group has a branch, and R3 has room.
 
 The allocation loop (map flops, read muxes, bypass from the previous group, in-group selects, pop from the
 head buffer flops, map write) closes in one cycle. It must keep at least 100 ps of setup margin at SS in the base
-revision, because the final revision adds a second forwarding level on the same path. The estimate is about
-650 ps of logic against about 1,170 ps available (1,250 ps less 40 ps uncertainty and the flop's setup and
-clock-to-Q).
+revision, because the final revision adds a second forwarding level on the same path. About 1,170 ps are
+available (1,250 ps less 40 ps uncertainty and the flop's setup and clock-to-Q). Laid out, the loop's cells and
+wires take nearly all of it once the clock tree's skew counts, because the free lists' fetch flop, where its worst
+paths start, is clocked 40 to 60 ps after the map flops. The flow therefore holds the loop's registers to the reserve
+in every repair, and the base's layout keeps +101.4 ps at SS on the loop (run r25).
 
 Queue depths
 ------------
@@ -644,7 +646,7 @@ delay cells in the pin channels.
 
 The offset costs the write paths into the macros and helps the read paths. A flop-to-macro path at SS has about
 1,250 - 107 - 50 - 40 = 1,053 ps less the flop's clock to Q. The latest of these is the free-list read enable,
-which follows the allocation loop (about 650 ps) and a compare of the cycle's pop count. Macro read data leaves at
+which follows the allocation loop and a compare of the cycle's pop count. Macro read data leaves at
 about -107 + 218 = 111 ps, which leaves about 1,100 ps, less the flop's setup, for the restore path into the
 map flops.
 
@@ -851,9 +853,9 @@ estimates for SS.
    * - Total
      - 565
 
-Against the 1,170 ps available this leaves about 600 ps. The base loop (about 650 ps, section Pipeline) stays the
-longest path and gains one 2:1 select on the destination counts (about 35 ps), which leaves about 485 ps, well
-above the 100 ps that the base revision reserved. The table lies outside the loop. Its write port takes the move's
+Against the 1,170 ps available this leaves about 600 ps. The base loop (section Pipeline) stays the longest path
+and gains one 2:1 select on the destination counts (about 35 ps), which the base's 100 ps reserve covers. At
+global route the final revision's loop had +113.9 ps at SS (run r26) where the base's had +112.9 ps (run r25). The table lies outside the loop. Its write port takes the move's
 tag at the end of the new path, and its compare logic works on the registered freed tags of the retirement map.
 
 Lockstep and recovery
