@@ -157,6 +157,50 @@ is now the core reset synchronizer's fanout into ``u_main/u_retire_map.g_entry[2
 floorplan items (42.7% of the core at the start, 48.6% routed; fences apart and filled as specified, 444 pins in
 order), SLVT 10.8% of 123,884 cells, 9,255 flops.
 
+Sign-off of run r25
+-------------------
+
+``make signoff SIGNOFF_RECORD=--record`` in the same clone (pulled to commit 87ffec0, which changes no stage input,
+so no stage ran again) ran ``signoff -j 8`` in 34 minutes (``runs/reports/r25_signoff_summary.txt``):
+
+``SIGNOFF FAIL urtica_ren (not signed off): 27 passed; failed: clocks``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Run r25
+   * - slack, func
+     - setup +22.1 ps SS, +250.2 ps TT, +320.8 ps FF; hold +20.7 ps SS, +17.1 ps TT, +5.3 ps FF
+   * - slack, shift
+     - setup +787.3 ps SS; hold as in func
+   * - clocks
+     - fails: clock-pin slew at TT 71.9 ps against 60 ps at ``u_checker/u_rename_stage.g_entry[2].entry_q[2]``,
+       5 of 9,255 pins, in both modes; port registers within 22.6 ps of the mean arrival (limit 62.5 ps)
+   * - electrical
+     - no data pin over; worst slew 295.8 ps at SS (limit 320 ps), worst load 19.35 fF (limit 23.04 fF)
+   * - routing, lvs, drc
+     - 0 rule markers, shorts and opens; lvs 0 opens of 125,231 nets; drc deck passes, 0 database wires missing
+       from the GDS
+   * - ir, power
+     - VDD 2.60%, VSS 2.33%; 107.0 mW on the workload at TT
+   * - bench, coverage, mutants, gatesim, equiv
+     - 15 of 15; lines 99.71%, branches 99.61%; 29 of 30 and 20 of 20; both netlists from four starts; 9,255 of
+       9,255 registers proved equal
+
+The five slow clock pins share one gated leaf of the checker's map entry 2; run r17's tree passed the same check.
+They stand in ``signoff/pending``. The project's own checks, run by hand with the Makefile's commands while
+``signoff`` ran (the gate simulations in folders of their own) and again by ``make signoff`` after it: floorplan 47
+of 47, Vt mix, cell count, clock tree (skew 41.7, 71.0 and 85.3 ps at SS; insertion 543.5 ps against 450 ps, open;
+SRAM lead 73.5 ps at FF), allocation loop +101.4 ps at SS on the map flops and +169.0 ps on the head buffers
+(``loop_slack.py`` on the views' SPEF, which now passes, so its pending row was removed), four-state reset run,
+scan shift through the eight chains (1,247, 1,248, 1,248, 1,247, 1,248, 1,248, 1,726 and 43 flops, matching the
+stitching list), and the damaged-input cases (18 of 18 caught).
+
+Attempt 1 meets the loop's reserve on the base: +101.4 ps at SS against +7.8 ps on run r17. What is left open for
+the base is the clock-pin slew, and a ``make signoff`` that runs its whole ECO in one go.
+
 The final revision on the same flow
 -----------------------------------
 

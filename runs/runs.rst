@@ -119,6 +119,8 @@ r24 b6d678f placement      +32.2    0.0      n/a   n/a      n/a    15,099 placed
 r25 75efde0 placement      +30.3    0.0      n/a   n/a      n/a    15,018 placed loop +130.4, ``19_reset_rebuild_and_loop_reserve.rst``
 r25 75efde0 clock tree     -8.1     -30.2    +10.0 n/a      n/a    n/a           loop +77.6, ``19_reset_rebuild_and_loop_reserve.rst``
 r25 75efde0 global route   +3.6     0.0      +15.0 0        n/a    n/a           second round, loop +112.9, ``19_reset_rebuild_and_loop_reserve.rst``
+r25 75efde0 routed, 15 pass n/a      n/a      n/a   0        0      n/a           1 h 47 min, ``19_reset_rebuild_and_loop_reserve.rst``
+r25 75efde0 signoff        +22.1    0.0      +5.3  0        0      16,447 routed loop +101.4, clocks fail, ``19_reset_rebuild_and_loop_reserve.rst``
 r26 75efde0 placement      +29.4    0.0      n/a   n/a      n/a    16,016 placed final revision, 3 threads, ``19_reset_rebuild_and_loop_reserve.rst``
 r26 75efde0 clock tree     -15.9    -88.0    +7.0  n/a      n/a    n/a           with the reserve, ``19_reset_rebuild_and_loop_reserve.rst``
 r26 75efde0 global route   -24.3    -70.8    +14.5 0        n/a    n/a           second round, loop +113.9, ``19_reset_rebuild_and_loop_reserve.rst``

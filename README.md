@@ -20,14 +20,17 @@ and the records of the runs that decided something.
 
 ## Status
 
-The base revision's RTL changed after its last sign-off: T0 now ignores retires and resolves during the reset
-rebuild, and the input queue counts the grants still outstanding, so that a one-cycle drop of `dispatch_ready`
-costs one cycle (commit 75efde0, record 19). The flow holds the allocation loop to its 100 ps reserve in every
-repair (record 19). Run r25 lays out that RTL from an empty build folder (`make gds` of commit b265cfb with the ECO
-of commit f348c34): its second global-route round ended at +3.6 ps at SS with the loop at +112.9 ps. Its detailed
-route, ECO and `signoff` run are described under Targets and results as far as they ran. Run r17's sign-off
-(`SIGNOFF PASS urtica_ren: 28 passed`, record 16) was of the RTL before commit 75efde0 and no longer covers the
-base.
+The base revision is not signed off. Its RTL changed after run r17's sign-off: T0 now ignores retires and resolves
+during the reset rebuild, and the input queue counts the grants still outstanding, so that a one-cycle drop of
+`dispatch_ready` costs one cycle (commit 75efde0, record 19). Run r25 laid out that RTL from an empty build folder
+(`make gds` of commit b265cfb in a clean clone, its ECO made again with commit d3e26eb), and `make signoff
+SIGNOFF_RECORD=--record` of commit 87ffec0 on it ended `SIGNOFF FAIL urtica_ren: 27 passed; failed: clocks`: five
+clock pins of one `u_checker` map entry have 71.9 ps of slew at TT against ASAP7's 60 ps, which stays open in
+`signoff/pending` (`runs/reports/r25_signoff_summary.txt`). Setup (+22.1 ps at SS), hold (+5.3 ps at FF) and every
+other check pass, and the allocation loop keeps +101.4 ps at SS, its 100 ps reserve. The project's own checks pass
+on it, except the clock tree's insertion delay (543.5 ps at SS against 450 ps, open in `signoff/pending`); they were
+run by hand with the same commands while `make signoff` ran them again after its `signoff` run. Run r17's sign-off
+(`SIGNOFF PASS urtica_ren: 28 passed`, record 16) was of the RTL before commit 75efde0.
 
 The base revision's RTL is frozen at commit ba1d076 with three later changes: `NUM_CHECKPOINTS` = 24 (commit
 18266de, from the review of the first full pass), a reset gate that synthesis keeps apart for each retirement map
@@ -75,32 +78,34 @@ views and sign-off have not been run.
 
 ## Targets and results
 
-Base figures are from run r17 (record 16): `signoff run -j 8 --record` by `make signoff` on the database of run
-r16's route with the ECO of commit 6ce29a9, extracted parasitics, and the project's own checks in the same `make
-signoff`, unless marked. Final-revision figures are from `signoff run --only bench` (coverage, mutants) on its
-patched RTL. The SRAM timing views are typical-only, so every timing figure that involves a macro is an estimate.
+Base figures are from run r25 (record 19): `signoff run -j 8 --record` by `make signoff` on its database
+(`make gds` of commit b265cfb from an empty build folder, ECO of commit d3e26eb), extracted parasitics, and the
+project's own checks, unless marked. Final-revision figures are from its stages' own reports or from `signoff run
+--only bench` (coverage, mutants) on its patched RTL. The SRAM timing views are typical-only, so every timing figure
+that involves a macro is an estimate.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.25 ns | +7.8 ps setup at SS in func (`u_checker/u_fp_freelist.fetch_bypass` to `u_checker/u_rename_stage.g_entry[54].entry_q[1]`); +241.1 ps at TT, +316.2 ps at FF; shift mode +811.8 ps at SS (r17, `signoff` slack: pass) | placed at 4 threads: +13.5 ps with ideal clocks (run r22, commit 9211a7a, record 18); not routed |
-| hold at FF | no violation | +6.4 ps at FF, +7.5 ps at SS, +9.6 ps at TT, the same in both modes (r17, `signoff` slack: pass) | not run |
-| slew, capacitance, fanout | no miss at any corner | no pin over; worst slew 300.4 ps at SS against 320 ps, worst load 15.85 fF against 23.04 fF; neither Liberty nor the SDC limits fanout (r17, `signoff` electrical: pass) | not run |
-| clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew at SS 53.1 ps in `u_main`, 63.4 ps in `u_checker`, 73.2 ps over the block (pass); insertion 497.3 ps at SS (misses, open); SRAM clock lead at least 62.4 ps at FF (pass, finding B4) (r17, `scripts/clock_tree.py` on the views' SPEF). Before the clock ECO: 117.2 ps in `u_checker`, 127.0 ps over the block, 551.1 ps insertion, 57.5 ps lead (r16) | not run |
-| port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc, constrained and clocks pass (r17) | not run |
-| modes | func and shift, full scan, clock gating | 9,253 scan flops in 8 chains, 351 clock gates; scan shift through all 8 chains passes on the routed netlist, and the four-state reset run passes on it from unknown flops and from every flop at 0 and at 1 (r17, `scripts/gate_sim.sh`) | 9,805 flops (synthesis) |
-| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.9% at the start, 48.7% routed (r17, `check_floorplan.py`) | same die, core, pins and macro places as the base (same flow scripts); 48% of the core placed (run r22, 4 threads, record 18) |
-| separation | copies at least 5 um apart | fences 7.99 um apart, every cell inside its fence (r17, `check_floorplan.py` passes) | not run |
-| pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r17) | same ports (RTL) |
-| layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r17, `check_floorplan.py` and `signoff` routing) | not run |
-| routing | clean | router 0 violations after pass 7 in 1 h 33 min on 14 threads (r16), and again from an empty build folder in 3 h 3 min on a slower machine (r20, record 17); `signoff` routing (0 rule markers, shorts and opens), lvs and drc (76 of 378 windows) pass (r17) | not run |
-| Vt mix | SLVT at most 28% of cells | 11.71% of 123,606 cells (r17, `vt_mix.py`) | not run |
-| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.32% (r17, `signoff` ir) | not run |
-| power | from the workload | 106.2 mW on the workload at TT (r17; the macros' views are estimates) | not run |
+| core clock at SS (0.63 V, 100 C) | 1.25 ns | +22.1 ps setup at SS in func (`u_core_reset.synced_n` to `u_main/u_retire_map.g_entry[27]`'s clock gate enable); +250.2 ps at TT, +320.8 ps at FF; shift mode +787.3 ps at SS (r25, `signoff` slack: pass) | +29.4 ps placed, -24.3 ps at SS after the second global-route round on `u_recovery.decode_ready`, `checker_ready` and `took_checker` (run r26, 3 threads, record 19); not routed |
+| allocation loop | 100 ps of setup at SS in the base | +101.4 ps at SS (`u_main/u_fp_freelist.fetch_bypass` to `u_main/u_rename_stage.g_entry[30].entry_q[6]`; r25, `loop_slack.py` on the views' SPEF) | +113.9 ps at global route (run r26), reported only |
+| hold at FF | no violation | +5.3 ps at FF, +20.7 ps at SS, +17.1 ps at TT, the same in both modes, after the ECO's clock-cell swaps for hold (r25, `signoff` slack: pass; -6.8 ps at FF before them, record 19) | +14.5 ps at FF at global route (run r26); not routed |
+| slew, capacitance, fanout | no miss at any corner | no data pin over; worst slew 295.8 ps at SS against 320 ps, worst load 19.35 fF against 23.04 fF; neither Liberty nor the SDC limits fanout (r25, `signoff` electrical: pass). Clock pins: 71.9 ps at TT at five pins of `u_checker`'s map entry 2 against 60 ps (r25, `signoff` clocks: fails, open) | not run |
+| clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew at SS 41.7 ps in `u_main`, 71.0 ps in `u_checker`, 85.3 ps over the block (pass); insertion 543.5 ps at SS (misses, open); SRAM clock lead at least 73.5 ps at FF (pass, finding B4) (r25, `scripts/clock_tree.py` on the views' SPEF) | not run |
+| port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc and constrained pass, and port registers sit within 22.6 ps of the mean clock arrival at SS (r25) | not run |
+| modes | func and shift, full scan, clock gating | 9,255 scan flops in 8 chains; scan shift through all 8 chains passes on the routed netlist, and the four-state reset run passes on it from unknown flops and from every flop at 0 and at 1 (r25, `scripts/gate_sim.sh`) | 9,809 flops (synthesis, run r26) |
+| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.7% at the start, 48.6% routed (r25, `check_floorplan.py`) | same die, core, pins and macro places as the base (same flow scripts); 48% of the core placed (run r26, record 19) |
+| separation | copies at least 5 um apart | fences apart and every cell inside its fence (r25, `check_floorplan.py` passes) | not run |
+| pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r25) | same ports (RTL) |
+| layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r25, `check_floorplan.py` and `signoff` routing) | not run |
+| routing | clean | router 0 violations after pass 14 in 1 h 47 min on 14 threads (r25, record 19; pass 7 in runs r16 and r20); `signoff` routing (0 rule markers, shorts and opens), lvs and drc pass (r25) | not run |
+| Vt mix | SLVT at most 28% of cells | 10.81% of 123,884 cells (r25, `vt_mix.py`) | not run |
+| static IR drop | at most 3% per rail | VDD 2.60%, VSS 2.33% (r25, `signoff` ir) | not run |
+| power | from the workload | 107.0 mW on the workload at TT (r25; the macros' views are estimates) | not run |
 | throughput | one group per cycle | `rename_rate_pct` 100 | `rename_rate_pct` 100, `eliminated_moves` 2,355 |
-| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines and branches pass; mutants pass with one survivor, 29 of 30 (r17's `signoff` run) | 16 of 16 bench items; lines 99.76%, branches 99.36%; 29 of 30 mutants, 20 of 20 control mutants (commit 9211a7a, record 18) |
+| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines 99.71%, branches 99.61%; mutants 29 of 30 and control mutants 20 of 20 (r25's `signoff` run) | 16 of 16 bench items (commit b55832d, record 19); lines 99.76%, branches 99.36%; 29 of 30 mutants, 20 of 20 control mutants (commit 9211a7a, record 18) |
 | mispredict restore | within 5 cycles | `restore_cycles` 3 or 4; the bench's worst over its mispredict run is 4 | `restore_cycles` 3 or 4; the bench's worst over its mispredict run is 4 |
 | divergence recovery | within 38 cycles | `recovery_cycles` 30 | `recovery_cycles` 30 |
-| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,508 synthesized, 123,606 routed (r17, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 115,681 synthesized, +6.6% on the base's 108,508 by the same script (`cell_count.py`, commit 9211a7a, record 18); 110,443 (+7.7%) before the cell list |
+| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,267 synthesized, 123,884 routed (r25, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 115,121 synthesized, +6.3% on the base's 108,267 by the same script (`cell_count.py`, run r26, record 19) |
 
 The planned 48,000 cells were the plan's first estimate; the synthesized design has about twice the cells at the
 same flop count, because ASAP7 has no wide multiplexer cell (specification, section Outline). `signoff`'s size
@@ -160,13 +165,14 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 
 ## Known weaknesses
 
-- No single `make signoff` has run from an empty build folder to the signed-off database: run r16 ran the flow of
-  commit f6d86dd up to the route (from run r15's scan database, itself from an empty build folder), and run r17 the
-  ECO of commit 6ce29a9 on that route. Run r20 (record 17), from an empty build folder, repeated run r16's figures
-  at every stage through the detailed route, ECO and finishing stage, but its sign-off run did not finish.
-- On the machine of run r20 the whole `make signoff` takes longer than a working session: its stages before the
-  route took 2 h 15 min, and the route 3 h 3 min against run r16's 1 h 33 min (pass 0 39 min 24 s against
-  18 min 33 s, with the same 39,892 markers). The content stamps let a later `make signoff` go on from the last finished stage.
+- No `make signoff` has yet run from an empty build folder to `SIGNOFF PASS`. Run r25 ran from an empty build
+  folder through the GDS, but its ECO was made twice in that folder (the hold step came after the first), and its
+  sign-off failed on five clock pins' slew (record 19). On run r25's machine the stages before the route took
+  1 h 20 min, the route 1 h 47 min, the ECO to the GDS about 10 min, `signoff` 34 min and the own checks about
+  25 min; on run r20's machine the route alone took 3 h 3 min.
+- The route can leave a clock leaf slower than the tree was built for. No step after the route can resize a clock
+  driver, and `signoff` holds ASAP7's clock pins to 60 ps of slew at TT, which five pins of one `u_checker` map
+  entry missed on run r25 (71.9 ps).
 - Whether the route ends clean depends on where the south strip's densest logic lands. Run r14 routed clean after
   pass 7, and run r15, whose netlist differs by 62 cells inside the fences, left 1,846 markers after pass 7 in the
   square where the compare unit's cone sat at 75% of the rows (record 15). With the strip held to 80% of the target
@@ -207,7 +213,7 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   holds them, as the shift-mode round does.
 - Repair buffers on nets between a copy and the top level join the fence of their other cells, so the fence rule
   can move them away from where repair placed them (up to 89 um in run r11's ECO, record 11).
-- The clock tree misses the specification's insertion target: 497.3 ps at SS on run r17 against 450 ps, because
+- The clock tree misses the specification's insertion target: 543.5 ps at SS on run r25 (497.3 ps on run r17) against 450 ps, because
   the trim delays every early gate group to the latest one. The stock tree reached about 454 ps but missed both
   skew targets and finding B4.
 - The surviving mutant of the `signoff` mutant run (the copy's `in_ready` without its busy term) cannot be
