@@ -191,7 +191,8 @@ so no stage ran again) ran ``signoff -j 8`` in 34 minutes (``runs/reports/r25_si
 
 The five slow clock pins share one gated leaf of the checker's map entry 2; run r17's tree passed the same check.
 They stand in ``signoff/pending``. The project's own checks, run by hand with the Makefile's commands while
-``signoff`` ran (the gate simulations in folders of their own) and again by ``make signoff`` after it: floorplan 47
+``signoff`` ran (the gate simulations in folders of their own) and again by ``make signoff`` after it, where all but
+the damaged-input cases (still running when this record was written) passed: floorplan 47
 of 47, Vt mix, cell count, clock tree (skew 41.7, 71.0 and 85.3 ps at SS; insertion 543.5 ps against 450 ps, open;
 SRAM lead 73.5 ps at FF), allocation loop +101.4 ps at SS on the map flops and +169.0 ps on the head buffers
 (``loop_slack.py`` on the views' SPEF, which now passes, so its pending row was removed), four-state reset run,

@@ -28,8 +28,9 @@ SIGNOFF_RECORD=--record` of commit 87ffec0 on it ended `SIGNOFF FAIL urtica_ren:
 clock pins of one `u_checker` map entry have 71.9 ps of slew at TT against ASAP7's 60 ps, which stays open in
 `signoff/pending` (`runs/reports/r25_signoff_summary.txt`). Setup (+22.1 ps at SS), hold (+5.3 ps at FF) and every
 other check pass, and the allocation loop keeps +101.4 ps at SS, its 100 ps reserve. The project's own checks pass
-on it, except the clock tree's insertion delay (543.5 ps at SS against 450 ps, open in `signoff/pending`); they were
-run by hand with the same commands while `make signoff` ran them again after its `signoff` run. Run r17's sign-off
+on it, except the clock tree's insertion delay (543.5 ps at SS against 450 ps, open in `signoff/pending`). They were
+run by hand with the same commands while `signoff` ran; `make signoff` then ran them itself, and all but the
+damaged-input cases, still running when this was written, had passed there too. Run r17's sign-off
 (`SIGNOFF PASS urtica_ren: 28 passed`, record 16) was of the RTL before commit 75efde0.
 
 The base revision's RTL is frozen at commit ba1d076 with three later changes: `NUM_CHECKPOINTS` = 24 (commit
