@@ -54,6 +54,12 @@ puts "grt_repair: [llength $clock_cells] clock cells held, $restored of them put
 legalize_in_fences -max_displacement {2000 400}
 route_changes grt_clock
 estimate_parasitics -global_routing
+
+# Shorten the leaf clock nets that the global router took round the congestion (flow/clock_cells.tcl), and hold
+# their buffers with the rest of the tree
+foreach inst [repair_clock_leaves $clock_cells 50 16 3 FIRM] {
+  if {[lsearch -exact $clock_cells $inst] < 0} { lappend clock_cells $inst }
+}
 report_corners grt_repair_start
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end

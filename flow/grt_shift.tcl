@@ -48,6 +48,10 @@ if {[catch {global_route -end_incremental -congestion_report_file [file join $re
   exit 1
 }
 estimate_parasitics -global_routing
+
+# The hold repair's legalization can move registers and so route leaf clock nets again: shorten any that the
+# global router took round the congestion (flow/clock_cells.tcl)
+repair_clock_leaves $clock_cells 50 16 3 PLACED
 report_corners grt_shift_repaired
 report_checks -path_delay min -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
