@@ -133,7 +133,7 @@ revision, because the final revision adds a second forwarding level on the same 
 available (1,250 ps less 40 ps uncertainty and the flop's setup and clock-to-Q). Laid out, the loop's cells and
 wires take nearly all of it once the clock tree's skew counts, because the free lists' fetch flop, where its worst
 paths start, is clocked 40 to 60 ps after the map flops. The flow therefore holds the loop's registers to the reserve
-in every repair, and the base's layout keeps +101.4 ps at SS on the loop (run r25).
+in every repair, and the base's layout keeps +109.2 ps at SS on the loop (run r27).
 
 Queue depths
 ------------
@@ -657,7 +657,10 @@ Clock tree
 strip. Behind the stock builder's tree, each gate group (or leaf net) that reaches its flops early is delayed by a
 chain of buffers toward the latest group's mean, which brings the skew within a copy and across the block to
 the targets below at the cost of insertion delay. Its targets are set at SS, on the routed database, and measured by a project script
-(``scripts/clock_tree.py``) for the flops of each copy, the top-level flops and the whole block.
+(``scripts/clock_tree.py``) for the flops of each copy, the top-level flops and the whole block. The global router
+routes a leaf net (one that reaches flops) as a signal, so after the global route each leaf net whose flops see more
+than 50 ps of clock slew at SS has its buffer moved among them or split in two, which keeps every clock pin within
+the 60 ps at TT that sign-off allows (41.6 ps on run r27).
 
 .. list-table::
    :header-rows: 1
@@ -855,7 +858,7 @@ estimates for SS.
 
 Against the 1,170 ps available this leaves about 600 ps. The base loop (section Pipeline) stays the longest path
 and gains one 2:1 select on the destination counts (about 35 ps), which the base's 100 ps reserve covers. At
-global route the final revision's loop had +113.9 ps at SS (run r26) where the base's had +112.9 ps (run r25). The table lies outside the loop. Its write port takes the move's
+global route the final revision's loop had +108.6 ps at SS (run r28) where the base's had +112.7 ps (run r27). The table lies outside the loop. Its write port takes the move's
 tag at the end of the new path, and its compare logic works on the registered freed tags of the retirement map.
 
 Lockstep and recovery

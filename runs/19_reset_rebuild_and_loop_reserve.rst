@@ -1,5 +1,5 @@
 Record 19: retires during the reset rebuild, the input queue's grant count and the allocation loop's reserve
-==========================================================================================================
+============================================================================================================
 
 Three faults were found in the signed-off base: two in the RTL and one unmet target of the specification. This
 record holds the fixes, the tests that show them, and the layout runs that followed: run r23, which traced where
@@ -20,7 +20,7 @@ restored a checkpoint that was never written. Commit 75efde0 drops both at T0 wh
 ``flush_req`` low, which ends in the cycle before ``decode_ready`` rises.
 
 One-cycle drops of ``dispatch_ready``
-------------------------------------
+-------------------------------------
 
 ``in_ready`` was (spare count = 0), the rule n + 3 <= 4, which takes three groups to be on their way in every
 cycle. After the single rename stall that a one-cycle drop causes, n stayed at 2 for three cycles while the groups

@@ -44,7 +44,10 @@ area are from its stages' own reports. Record 19 holds run r23 (the flow and RTL
 tree, 8 threads), run r24 (placement repair with the allocation loop held to its reserve, 4 threads), run r25
 (``make gds`` of commit b265cfb from an empty build folder, RTL of commit 75efde0) and run r26 (the final
 revision, patches of commit 75efde0, 3 threads, to global route). From run r24 on, the loop's registers carry the
-reserve in repair, and WNS figures marked so in the record are against it; the others are plain.
+reserve in repair, and WNS figures marked so in the record are against it; the others are plain. Record 20 holds
+run r27 (``make signoff`` of commit 4c00fc9 in run r25's build folder, from the second global-route round on, with
+leaf clock nets shortened there) and run r28 (the final revision, patches of commit 211b6f8, 6 threads, to global
+route).
 
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================
 run RTL     stage reached  WNS (ps) TNS (ps) hold  overflow DRC    area (um2)    record
@@ -119,9 +122,15 @@ r24 b6d678f placement      +32.2    0.0      n/a   n/a      n/a    15,099 placed
 r25 75efde0 placement      +30.3    0.0      n/a   n/a      n/a    15,018 placed loop +130.4, ``19_reset_rebuild_and_loop_reserve.rst``
 r25 75efde0 clock tree     -8.1     -30.2    +10.0 n/a      n/a    n/a           loop +77.6, ``19_reset_rebuild_and_loop_reserve.rst``
 r25 75efde0 global route   +3.6     0.0      +15.0 0        n/a    n/a           second round, loop +112.9, ``19_reset_rebuild_and_loop_reserve.rst``
-r25 75efde0 routed, 15 pass n/a      n/a      n/a   0        0      n/a           1 h 47 min, ``19_reset_rebuild_and_loop_reserve.rst``
+r25 75efde0 routed 15 pass n/a      n/a      n/a   0        0      n/a           1 h 47 min, ``19_reset_rebuild_and_loop_reserve.rst``
 r25 75efde0 signoff        +22.1    0.0      +5.3  0        0      16,447 routed loop +101.4, clocks fail, ``19_reset_rebuild_and_loop_reserve.rst``
 r26 75efde0 placement      +29.4    0.0      n/a   n/a      n/a    16,016 placed final revision, 3 threads, ``19_reset_rebuild_and_loop_reserve.rst``
 r26 75efde0 clock tree     -15.9    -88.0    +7.0  n/a      n/a    n/a           with the reserve, ``19_reset_rebuild_and_loop_reserve.rst``
 r26 75efde0 global route   -24.3    -70.8    +14.5 0        n/a    n/a           second round, loop +113.9, ``19_reset_rebuild_and_loop_reserve.rst``
+r27 75efde0 global route   +3.6     0.0      +14.6 0        n/a    n/a           second round, 4 leaf nets shortened, loop +112.7, ``20_clock_leaves_and_sequencer_paths.rst``
+r27 75efde0 routed, 9 pass n/a      n/a      n/a   0        0      n/a           1 h 47 min, ``20_clock_leaves_and_sequencer_paths.rst``
+r27 75efde0 signoff        +25.9    0.0      +5.9  0        0      16,448 routed loop +109.2, clock slew 41.6 ps at TT, ``20_clock_leaves_and_sequencer_paths.rst``
+r28 211b6f8 placement      +30.2    0.0      n/a   n/a      n/a    16,055 placed final revision, 6 threads, ``20_clock_leaves_and_sequencer_paths.rst``
+r28 211b6f8 clock tree     -11.9    -127.8   +5.0  n/a      n/a    n/a           with the reserve, ``20_clock_leaves_and_sequencer_paths.rst``
+r28 211b6f8 global route   +4.8     0.0      +13.9 0        n/a    n/a           second round, 4 leaf nets shortened, loop +108.6, ``20_clock_leaves_and_sequencer_paths.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

@@ -12,7 +12,7 @@ There are two revisions. The base revision is built from `rtl/`. The final revis
 elimination, as the patches in `eco/` applied to a copy of the base RTL and bench, and keeps the base's outline,
 pins and macro places.
 
-![Base layout of run r25 (`make picture`): main copy blue, checker green, top level orange, darker where cells are denser; macros purple, pins red](doc/images/layout.png)
+![Base layout of run r27 (`make picture`): main copy blue, checker green, top level orange, darker where cells are denser; macros purple, pins red](doc/images/layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the reviews
 are in `doc/design_review.rst`, and the integrator's guide is `doc/integration.rst`. `runs/` holds the run table
@@ -20,18 +20,16 @@ and the records of the runs that decided something.
 
 ## Status
 
-The base revision is not signed off. Its RTL changed after run r17's sign-off: T0 now ignores retires and resolves
-during the reset rebuild, and the input queue counts the grants still outstanding, so that a one-cycle drop of
-`dispatch_ready` costs one cycle (commit 75efde0, record 19). Run r25 laid out that RTL from an empty build folder
-(`make gds` of commit b265cfb in a clean clone, its ECO made again with commit d3e26eb), and `make signoff
-SIGNOFF_RECORD=--record` of commit 87ffec0 on it ended `SIGNOFF FAIL urtica_ren: 27 passed; failed: clocks`: five
-clock pins of one `u_checker` map entry have 71.9 ps of slew at TT against ASAP7's 60 ps, which stays open in
-`signoff/pending` (`runs/reports/r25_signoff_summary.txt`). Setup (+22.1 ps at SS), hold (+5.3 ps at FF) and every
-other check pass, and the allocation loop keeps +101.4 ps at SS, its 100 ps reserve. The project's own checks pass
-on it, except the clock tree's insertion delay (543.5 ps at SS against 450 ps, open in `signoff/pending`). They were
-run by hand with the same commands while `signoff` ran; `make signoff` then ran them itself, and all but the
-damaged-input cases, still running when this was written, had passed there too. Run r17's sign-off
-(`SIGNOFF PASS urtica_ren: 28 passed`, record 16) was of the RTL before commit 75efde0.
+The base revision is signed off on run r27: `signoff run -j 6 --record` on its database ended
+`SIGNOFF PASS urtica_ren: 28 passed` (`runs/reports/r27_signoff_summary.txt`, record 20). Run r27 is `make signoff SIGNOFF_RECORD=--record` of commit
+4c00fc9 in run r25's clone and build folder. The stages up to the first global-route round had unchanged inputs,
+so they stand as run r25 made them from an empty build folder (`make gds` of commit b265cfb, RTL of commit 75efde0),
+and the flow ran again from the second global-route round, where leaf clock nets that the global router had taken
+round the congestion are now shortened (commit 4c00fc9). That `make signoff` run failed only on the clock-slew
+pending row, under which nothing failed any more (worst clock pin 41.6 ps at TT against 60 ps, run r25: 71.9 ps);
+commit 1641da2 removed the row before the run above. Setup is +25.9 ps at SS, hold +5.9 ps at FF, and the
+allocation loop keeps +109.2 ps at SS, its 100 ps reserve. The project's own checks pass on it, except the clock
+tree's insertion delay (540.7 ps at SS against 450 ps, open in `signoff/pending`).
 
 The base revision's RTL is frozen at commit ba1d076 with three later changes: `NUM_CHECKPOINTS` = 24 (commit
 18266de, from the review of the first full pass), a reset gate that synthesis keeps apart for each retirement map
@@ -59,6 +57,8 @@ How it got there, by record:
 - Clock tree. The tree is built and trimmed on estimates. On run r16's route one branch of `u_checker` came out
   80 ps late (skew 117.2 ps against 100 ps); the ECO now swaps the clock cells of such a branch to SLVT
   (`flow/clock_eco.tcl`): 392 clock cells and 24 data-path cells, after which the copy's skew is 63.4 ps (record 16).
+  On run r25's route two leaf nets of `u_checker`'s map went round the congestion and five clock pins reached
+  71.9 ps of slew at TT; the second global-route round now shortens such nets (record 20).
 - The four-state reset run resolves since the parity reset gates (record 15); the mutant run's new survivor from
   that change got a test (record 15).
 - Allocation loop. Repair worked to zero slack everywhere, so the loop kept what was left of the cycle: +7.8 ps in
@@ -72,41 +72,43 @@ The final revision's RTL, bench and sign-off configuration exist, and its bench,
 core, fences, pins, macro places and grid are the base's. Its first run to global route (run r19) missed setup at
 SS by 94.8 ps on two paths that the patches had lengthened; commit 9211a7a takes both off those paths (record 18),
 and commit 75efde0 registers the shared-tag table's room flag, which started its worst global-route path. Run r26
-(3 threads, record 19) took it to global route with the loop held to its reserve: 115,121 synthesized cells (+6.3%
-on the base), +29.4 ps placed, and -24.3 ps at SS after the second repair round on three sequencer flops
-(`u_recovery.decode_ready`, `checker_ready`, `took_checker`), with the loop at +113.9 ps. Its detailed route,
-views and sign-off have not been run.
+(3 threads, record 19) then missed by 24.3 ps at SS on three sequencer flops (`u_recovery.decode_ready`,
+`checker_ready`, `took_checker`), whose path crossed to a copy and back. Commit 211b6f8 has the two readies take
+the registered fault, which is equivalent, and registers the stream index in each copy beside its retirement map.
+Run r28 (6 threads, record 20) took that to global route: +30.2 ps placed, +4.8 ps at SS after the second repair
+round, hold +13.9 ps at FF, the loop at +108.6 ps. Its layout on the pinned 12 threads, detailed route, views and
+sign-off have not been run.
 
 ## Targets and results
 
-Base figures are from run r25 (record 19): `signoff run -j 8 --record` by `make signoff` on its database
-(`make gds` of commit b265cfb from an empty build folder, ECO of commit d3e26eb), extracted parasitics, and the
-project's own checks, unless marked. Final-revision figures are from its stages' own reports or from `signoff run
+Base figures are from run r27 (record 20): `signoff run --record` on its database (`make signoff` of commit
+4c00fc9 on run r25's stages up to the first global-route round), extracted parasitics, and the project's own
+checks, unless marked. Final-revision figures are from its stages' own reports or from `signoff run
 --only bench` (coverage, mutants) on its patched RTL. The SRAM timing views are typical-only, so every timing figure
 that involves a macro is an estimate.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.25 ns | +22.1 ps setup at SS in func (`u_core_reset.synced_n` to `u_main/u_retire_map.g_entry[27]`'s clock gate enable); +250.2 ps at TT, +320.8 ps at FF; shift mode +787.3 ps at SS (r25, `signoff` slack: pass) | +29.4 ps placed, -24.3 ps at SS after the second global-route round on `u_recovery.decode_ready`, `checker_ready` and `took_checker` (run r26, 3 threads, record 19); not routed |
-| allocation loop | 100 ps of setup at SS in the base | +101.4 ps at SS (`u_main/u_fp_freelist.fetch_bypass` to `u_main/u_rename_stage.g_entry[30].entry_q[6]`; r25, `loop_slack.py` on the views' SPEF) | +113.9 ps at global route (run r26), reported only |
-| hold at FF | no violation | +5.3 ps at FF, +20.7 ps at SS, +17.1 ps at TT, the same in both modes, after the ECO's clock-cell swaps for hold (r25, `signoff` slack: pass; -6.8 ps at FF before them, record 19) | +14.5 ps at FF at global route (run r26); not routed |
-| slew, capacitance, fanout | no miss at any corner | no data pin over; worst slew 295.8 ps at SS against 320 ps, worst load 19.35 fF against 23.04 fF; neither Liberty nor the SDC limits fanout (r25, `signoff` electrical: pass). Clock pins: 71.9 ps at TT at five pins of `u_checker`'s map entry 2 against 60 ps (r25, `signoff` clocks: fails, open) | not run |
-| clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew at SS 41.7 ps in `u_main`, 71.0 ps in `u_checker`, 85.3 ps over the block (pass); insertion 543.5 ps at SS (misses, open); SRAM clock lead at least 73.5 ps at FF (pass, finding B4) (r25, `scripts/clock_tree.py` on the views' SPEF) | not run |
-| port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc and constrained pass, and port registers sit within 22.6 ps of the mean clock arrival at SS (r25) | not run |
-| modes | func and shift, full scan, clock gating | 9,255 scan flops in 8 chains; scan shift through all 8 chains passes on the routed netlist, and the four-state reset run passes on it from unknown flops and from every flop at 0 and at 1 (r25, `scripts/gate_sim.sh`) | 9,809 flops (synthesis, run r26) |
-| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.7% at the start, 48.6% routed (r25, `check_floorplan.py`) | same die, core, pins and macro places as the base (same flow scripts); 48% of the core placed (run r26, record 19) |
-| separation | copies at least 5 um apart | fences apart and every cell inside its fence (r25, `check_floorplan.py` passes) | not run |
-| pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r25) | same ports (RTL) |
-| layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r25, `check_floorplan.py` and `signoff` routing) | not run |
-| routing | clean | router 0 violations after pass 14 in 1 h 47 min on 14 threads (r25, record 19; pass 7 in runs r16 and r20); `signoff` routing (0 rule markers, shorts and opens), lvs and drc pass (r25) | not run |
-| Vt mix | SLVT at most 28% of cells | 10.81% of 123,884 cells (r25, `vt_mix.py`) | not run |
-| static IR drop | at most 3% per rail | VDD 2.60%, VSS 2.33% (r25, `signoff` ir) | not run |
-| power | from the workload | 107.0 mW on the workload at TT (r25; the macros' views are estimates) | not run |
+| core clock at SS (0.63 V, 100 C) | 1.25 ns | +25.9 ps setup at SS in func (`u_core_reset.synced_n` to `u_main/u_retire_map.g_entry[27]`'s clock gate enable); +248.8 ps at TT, +320.4 ps at FF; shift mode +789.5 ps at SS (r27, `signoff` slack: pass) | +30.2 ps placed, +4.8 ps at SS after the second global-route round (run r28, 6 threads, record 20; run r26: -24.3 ps on three sequencer flops); not routed |
+| allocation loop | 100 ps of setup at SS in the base | +109.2 ps at SS into the map flops and +170.2 ps into the free lists' head buffers (r27, `loop_slack.py` on the views' SPEF) | +108.6 ps at global route (run r28), reported only |
+| hold at FF | no violation | +5.9 ps at FF, +19.3 ps at SS, +14.1 ps at TT, the same in both modes, after the ECO's six clock-cell swaps for hold (r27, `signoff` slack: pass; -3.3 ps at FF before them, record 20) | +13.9 ps at FF at global route (run r28); not routed |
+| slew, capacitance, fanout | no miss at any corner | no data pin over; worst slew 295.9 ps at SS against 320 ps, worst load 19.39 fF against 23.04 fF; neither Liberty nor the SDC limits fanout (r27, `signoff` electrical: pass). Clock pins at most 41.6 ps at TT against 60 ps (r27, `signoff` clocks: pass; 71.9 ps on run r25) | not run |
+| clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew at SS 65.0 ps in `u_main`, 68.1 ps in `u_checker`, 82.5 ps over the block (pass); insertion 540.7 ps at SS (misses, open); SRAM clock lead at least 75.8 ps at FF (pass, finding B4) (r27, `scripts/clock_tree.py` on the views' SPEF) | not run |
+| port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc and constrained pass, and port registers sit within 26.1 ps of the mean clock arrival at SS (r27) | not run |
+| modes | func and shift, full scan, clock gating | 9,255 scan flops in 8 chains; scan shift through all 8 chains passes on the routed netlist, and the four-state reset run passes on it from unknown flops and from every flop at 0 and at 1 (r27, `scripts/gate_sim.sh`) | 9,813 flops (synthesis, run r28) |
+| outline | 2:1 die at 43% | die 263.52 x 131.76 um, core 259.2 x 129.6 um; 42.7% at the start, 48.6% routed (r27, `check_floorplan.py`) | same die, core, pins and macro places as the base (same flow scripts); 48% of the core placed (run r28, record 20) |
+| separation | copies at least 5 um apart | fences apart and every cell inside its fence (r27, `check_floorplan.py` passes) | not run |
+| pins | all on the south edge, in dispatch-spine order | 444 of 444 in order (r27) | same ports (RTL) |
+| layers | M1 to M7 signals, M8 and M9 power | no signal wire above M7 (r27, `check_floorplan.py` and `signoff` routing) | not run |
+| routing | clean | router 0 violations after pass 8 in 1 h 47 min on 14 threads (r27, record 20; pass 14 in run r25, pass 7 in runs r16 and r20); `signoff` routing (0 rule markers, shorts and opens), lvs and drc pass (r27) | not run |
+| Vt mix | SLVT at most 28% of cells | 10.81% of 123,892 cells (r27, `vt_mix.py`) | not run |
+| static IR drop | at most 3% per rail | VDD 2.60%, VSS 2.33% (r27, `signoff` ir) | not run |
+| power | from the workload | 107.0 mW on the workload at TT (r27; the macros' views are estimates) | not run |
 | throughput | one group per cycle | `rename_rate_pct` 100 | `rename_rate_pct` 100, `eliminated_moves` 2,355 |
-| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines 99.71%, branches 99.61%; mutants 29 of 30 and control mutants 20 of 20 (r25's `signoff` run) | 16 of 16 bench items (commit b55832d, record 19); lines 99.76%, branches 99.36%; 29 of 30 mutants, 20 of 20 control mutants (commit 9211a7a, record 18) |
+| verification | bench, coverage at least 90%, mutants at least 85% | 15 of 15 bench items; lines 99.71%, branches 99.61%; mutants 29 of 30 and control mutants 20 of 20 (r27's `signoff` run) | 16 of 16 bench items (commit b55832d, record 19); lines 99.76%, branches 99.36%; 29 of 30 mutants, 20 of 20 control mutants (commit 9211a7a, record 18) |
 | mispredict restore | within 5 cycles | `restore_cycles` 3 or 4; the bench's worst over its mispredict run is 4 | `restore_cycles` 3 or 4; the bench's worst over its mispredict run is 4 |
 | divergence recovery | within 38 cycles | `recovery_cycles` 30 | `recovery_cycles` 30 |
-| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,267 synthesized, 123,884 routed (r25, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 115,121 synthesized, +6.3% on the base's 108,267 by the same script (`cell_count.py`, run r26, record 19) |
+| cells | 48,000 planned (52,000 final); `signoff` size bar 144,000 (1.5 times the limits' 96,000) | 108,267 synthesized, 123,892 routed (r27, `cell_count.py`); 102,509 synthesized before the barred cells (r06) | 115,575 synthesized, +6.7% on the base's 108,267 by the same script (`cell_count.py`, run r28, record 20) |
 
 The planned 48,000 cells were the plan's first estimate; the synthesized design has about twice the cells at the
 same flop count, because ASAP7 has no wide multiplexer cell (specification, section Outline). `signoff`'s size
@@ -130,7 +132,7 @@ Python module (`$PYTHON_EXE`).
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants of the base and the bench of the final revision by `signoff`, the flow through scan stitching (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply at global placement), `signoff --early` on the stitched database, and the floorplan, Vt and cell-count checks |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
-| `make final gds` | scan stitching, clock tree, global routing with two repair rounds and hold repair in shift mode, detailed routing, the ECO (threshold-voltage swaps only, which need no rerouting: the clock cells of a late branch, then setup repair; chosen on extracted parasitics and made on the routed database), fill and the GDS |
+| `make final gds` | scan stitching, clock tree, global routing with two repair rounds (the second first shortens leaf clock nets that the router took round the congestion) and hold repair in shift mode, detailed routing, the ECO (threshold-voltage swaps only, which need no rerouting: the clock cells of a late branch, then setup repair; chosen on extracted parasitics and made on the routed database), fill and the GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make picture` | the layout picture above, from the final database |
 | `make signoff` | everything above, the whole `signoff` run and the project's own checks; `SIGNOFF_RECORD=--record` writes the run into `runs/signoff.csv` |
@@ -166,14 +168,17 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 
 ## Known weaknesses
 
-- No `make signoff` has yet run from an empty build folder to `SIGNOFF PASS`. Run r25 ran from an empty build
-  folder through the GDS, but its ECO was made twice in that folder (the hold step came after the first), and its
-  sign-off failed on five clock pins' slew (record 19). On run r25's machine the stages before the route took
-  1 h 20 min, the route 1 h 47 min, the ECO to the GDS about 10 min, `signoff` 34 min and the own checks about
-  25 min; on run r20's machine the route alone took 3 h 3 min.
-- The route can leave a clock leaf slower than the tree was built for. No step after the route can resize a clock
-  driver, and `signoff` holds ASAP7's clock pins to 60 ps of slew at TT, which five pins of one `u_checker` map
-  entry missed on run r25 (71.9 ps).
+- No `make signoff` has yet run in one go from an empty build folder to `SIGNOFF PASS`. The signed-off run r27
+  took run r25's stages up to the first global-route round as they stood (same inputs by content, made from an
+  empty build folder), and its `SIGNOFF PASS` came from a second `signoff` run after the clock-slew pending row was
+  removed (record 20). On this machine the stages before the route took 1 h 20 min (run r25), the route 1 h 47 min,
+  the ECO to the GDS about 10 min, `signoff` 34 to 41 min and the own checks about 25 min; on run r20's machine
+  the route alone took 3 h 3 min.
+- The global router routes leaf clock nets as signals, so it can take one round the congestion on M2 and M3. The
+  second global-route round shortens every leaf net whose flops see more than 50 ps of clock slew at SS on the
+  global routes (`flow/clock_cells.tcl`), but a detour that the detailed route makes, or one on a net that also
+  drives clock gates or tree buffers, is not caught before `signoff`; no step after the route can resize a clock
+  driver or reroute a net within the machine's memory.
 - Whether the route ends clean depends on where the south strip's densest logic lands. Run r14 routed clean after
   pass 7, and run r15, whose netlist differs by 62 cells inside the fences, left 1,846 markers after pass 7 in the
   square where the compare unit's cone sat at 75% of the rows (record 15). With the strip held to 80% of the target
@@ -214,7 +219,7 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
   holds them, as the shift-mode round does.
 - Repair buffers on nets between a copy and the top level join the fence of their other cells, so the fence rule
   can move them away from where repair placed them (up to 89 um in run r11's ECO, record 11).
-- The clock tree misses the specification's insertion target: 543.5 ps at SS on run r25 (497.3 ps on run r17) against 450 ps, because
+- The clock tree misses the specification's insertion target: 540.7 ps at SS on run r27 (497.3 ps on run r17) against 450 ps, because
   the trim delays every early gate group to the latest one. The stock tree reached about 454 ps but missed both
   skew targets and finding B4.
 - The surviving mutant of the `signoff` mutant run (the copy's `in_ready` without its busy term) cannot be
