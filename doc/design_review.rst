@@ -221,7 +221,7 @@ router's pass 23, the least lead is 61.7 ps at FF (pass), every macro input hold
 finishing stage, and the pending row is removed (``runs/13_south_strip_square.rst``). Like the timing figures, this
 holds for a route that is not finished. On run r16's clean route it was 57.5 ps on 4 of 28 pins, ``u_checker``'s
 checkpoint macros 6 and 7 among them (fails), with no pending row. The ECO's clock step (``flow/clock_eco.tcl``)
-swaps the clock buffer of an SRAM that leads by less than 64 ps to SLVT, and on run r17, the signed-off database,
+swaps the clock buffer of an SRAM that leads by less than 64 ps to SLVT, and on run r17, whose database passed ``signoff``,
 the least lead is 62.4 ps at FF (pass), with every SRAM input holding at FF by at least 52.1 ps in the finishing
 stage (``runs/16_router_patches.rst``).
 

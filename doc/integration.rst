@@ -66,7 +66,7 @@ nearest the mean clock arrival, and it carries no driving cells, because your dr
 procedures of the ``signoff`` command, so it must be read where that command is installed.
 
 The final revision is built by ``make drop-gds`` and ``make drop-views``, which run the same stages on the patched
-RTL in ``build/flow/final_revision``, and it is signed off by ``make drop-signoff``, whose report goes to
+RTL in ``build/flow/final_revision``, and its sign-off run is ``make drop-signoff``, whose report goes to
 ``build/signoff/urtica_ren_final/``. Its views exist only once those targets have run, and the README states how
 far the final revision has got.
 

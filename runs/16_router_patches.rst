@@ -248,6 +248,6 @@ What is still open
 ------------------
 
 - Insertion delay: 497.3 ps at SS against 450 ps (pending row, with the runs that tried three trees).
-- The signed-off database comes from two runs of two flow commits (run r16 to the route, run r17 from the ECO), not
+- The database that passes ``signoff`` comes from two runs of two flow commits (run r16 to the route, run r17 from the ECO), not
   from one ``make signoff`` from an empty build folder.
 - The final revision's layout, views and sign-off, which start from this database.

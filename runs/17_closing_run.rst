@@ -1,7 +1,7 @@
 Record 17: the base's closing run from an empty build folder
 ============================================================
 
-The base's signed-off database (run r17, record 16) came from two runs of two flow commits. The closing run is
+The base's database that passed ``signoff`` (run r17, record 16) came from two runs of two flow commits. The closing run is
 ``make signoff SIGNOFF_RECORD=--record`` of one commit in a clean clone with an empty build folder: every stage, the
 whole ``signoff`` run and the project's own checks in one command.
 

@@ -1,7 +1,7 @@
 Record 19: retires during the reset rebuild, the input queue's grant count and the allocation loop's reserve
 ============================================================================================================
 
-Three faults were found in the signed-off base: two in the RTL and one unmet target of the specification. This
+Three faults were found in the base of run r17, whose database passed ``signoff``: two in the RTL and one unmet target of the specification. This
 record holds the fixes, the tests that show them, and the layout runs that followed: run r23, which traced where
 the allocation loop loses its margin, run r24, a placement trial of the flow change, run r25, ``make gds`` of
 commit b265cfb from an empty build folder (the closing run of the base with the new RTL), and run r26, the final
@@ -62,7 +62,7 @@ it and the test checks its effect directly.
 Where the allocation loop loses its reserve
 -------------------------------------------
 
-The specification keeps 100 ps of setup slack at SS on the allocation loop. Run r17 signed off with the loop as
+The specification keeps 100 ps of setup slack at SS on the allocation loop. Run r17 passed ``signoff`` with the loop as
 the block's worst path at +7.8 ps (``u_checker/u_fp_freelist.fetch_bypass`` to
 ``u_checker/u_rename_stage.g_entry[54].entry_q[1]``), with two hold buffers on it (HB4xp67, 82.7 and 86.2 ps). Run
 r23 ran the flow of commit b6d678f to the clock tree on 8 threads and read the loop's paths

@@ -3,7 +3,7 @@ Record 20: leaf clock nets round the congestion, the base's sign-off, and the fi
 
 Run r25's sign-off failed on five clock pins' slew (record 19). This record holds the cause, the flow change that
 keeps leaf clock nets short (commit 4c00fc9), run r27, which laid out the base again from the second global-route
-round with that change and signed it off, and the final revision's change for its three sequencer paths (commit
+round with that change and took its database to ``SIGNOFF PASS``, and the final revision's change for its three sequencer paths (commit
 211b6f8) with run r28, which took it to global route.
 
 Five clock pins over 60 ps at TT

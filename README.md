@@ -20,8 +20,10 @@ and the records of the runs that decided something.
 
 ## Status
 
-The base revision is signed off on run r27: `signoff run -j 6 --record` on its database ended
-`SIGNOFF PASS urtica_ren: 28 passed` (`runs/reports/r27_signoff_summary.txt`, record 20). Run r27 is `make signoff SIGNOFF_RECORD=--record` of commit
+The base revision is not signed off. Its clock tree's insertion delay misses the specification's 450 ps (540.7 ps
+at SS on run r27, in `signoff/pending`), and no `make signoff` has yet run from a clean checkout to a verdict. Run
+r27's database passes `signoff`: `signoff run -j 6 --record` on it ended `SIGNOFF PASS urtica_ren: 28 passed`
+(`runs/reports/r27_signoff_summary.txt`, record 20). Run r27 is `make signoff SIGNOFF_RECORD=--record` of commit
 4c00fc9 in run r25's clone and build folder. The stages up to the first global-route round had unchanged inputs,
 so they stand as run r25 made them from an empty build folder (`make gds` of commit b265cfb, RTL of commit 75efde0),
 and the flow ran again from the second global-route round, where leaf clock nets that the global router had taken
@@ -168,8 +170,8 @@ trials. `flow/dont_use.txt` lists, with reasons, the cells that synthesis and re
 
 ## Known weaknesses
 
-- No `make signoff` has yet run in one go from an empty build folder to `SIGNOFF PASS`. The signed-off run r27
-  took run r25's stages up to the first global-route round as they stood (same inputs by content, made from an
+- No `make signoff` has yet run in one go from an empty build folder to `SIGNOFF PASS`. Run r27, whose
+  database passes `signoff`, took run r25's stages up to the first global-route round as they stood (same inputs by content, made from an
   empty build folder), and its `SIGNOFF PASS` came from a second `signoff` run after the clock-slew pending row was
   removed (record 20). On this machine the stages before the route took 1 h 20 min (run r25), the route 1 h 47 min,
   the ECO to the GDS about 10 min, `signoff` 34 to 41 min and the own checks about 25 min; on run r20's machine
