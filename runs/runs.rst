@@ -133,4 +133,8 @@ r27 75efde0 signoff        +25.9    0.0      +5.9  0        0      16,448 routed
 r28 211b6f8 placement      +30.2    0.0      n/a   n/a      n/a    16,055 placed final revision, 6 threads, ``20_clock_leaves_and_sequencer_paths.rst``
 r28 211b6f8 clock tree     -11.9    -127.8   +5.0  n/a      n/a    n/a           with the reserve, ``20_clock_leaves_and_sequencer_paths.rst``
 r28 211b6f8 global route   +4.8     0.0      +13.9 0        n/a    n/a           second round, 4 leaf nets shortened, loop +108.6, ``20_clock_leaves_and_sequencer_paths.rst``
+r29 70d5739 placement      +30.2    0.0      n/a   n/a      n/a    16,055 placed final revision, 12 threads, ``21_final_revision_layout.rst``
+r29 70d5739 global route   +4.8     0.0      +13.9 0        n/a    n/a           second round, loop +108.6, ``21_final_revision_layout.rst``
+r29 70d5739 routed 16 pass n/a      n/a      n/a   0        0      n/a           2 h 38 min, 46.0 GB, ``21_final_revision_layout.rst``
+r29 70d5739 signoff        +11.7    0.0      +5.1  0        0      n/a           setup, hold: finishing stage; signoff SS hold -0.86, slew 326.8 ps, ``21_final_revision_layout.rst``
 === ======= ============== ======== ======== ===== ======== ====== ============= ======================================

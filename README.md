@@ -78,8 +78,12 @@ and commit 75efde0 registers the shared-tag table's room flag, which started its
 `checker_ready`, `took_checker`), whose path crossed to a copy and back. Commit 211b6f8 has the two readies take
 the registered fault, which is equivalent, and registers the stream index in each copy beside its retirement map.
 Run r28 (6 threads, record 20) took that to global route: +30.2 ps placed, +4.8 ps at SS after the second repair
-round, hold +13.9 ps at FF, the loop at +108.6 ps. Its layout on the pinned 12 threads, detailed route, views and
-sign-off have not been run.
+round, hold +13.9 ps at FF, the loop at +108.6 ps. Run r29 (`make drop-grt`, then `make drop-signoff SIGNOFF_RECORD=--record`, commit 70d5739, 12 threads, routing on 14,
+in run r27's build folder for the base's database; record 21) laid it out to GDS: the same figures to global route,
+a clean route after pass 16 in 2 h 38 min (peak 46.0 GB), and `SIGNOFF FAIL urtica_ren_final (not signed off): 27
+passed; failed: slack, electrical`. Hold at SS misses by 0.86 ps on one SRAM-to-flop path and four pins of one net
+reach 326.8 ps of slew at SS against 320 ps; both stand in `signoff/pending`. Every own check of `make drop-signoff`
+passed (insertion 513.7 ps at SS, open under the base's row). The final revision is not signed off.
 
 ## Targets and results
 
@@ -91,10 +95,10 @@ that involves a macro is an estimate.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.25 ns | +25.9 ps setup at SS in func (`u_core_reset.synced_n` to `u_main/u_retire_map.g_entry[27]`'s clock gate enable); +248.8 ps at TT, +320.4 ps at FF; shift mode +789.5 ps at SS (r27, `signoff` slack: pass) | +30.2 ps placed, +4.8 ps at SS after the second global-route round (run r28, 6 threads, record 20; run r26: -24.3 ps on three sequencer flops); not routed |
+| core clock at SS (0.63 V, 100 C) | 1.25 ns | +25.9 ps setup at SS in func (`u_core_reset.synced_n` to `u_main/u_retire_map.g_entry[27]`'s clock gate enable); +248.8 ps at TT, +320.4 ps at FF; shift mode +789.5 ps at SS (r27, `signoff` slack: pass) | +11.7 ps at SS in the finishing stage (run r29, flow timing on extracted parasitics, record 21); +4.8 ps at SS after the second global-route round (runs r28 and r29) |
 | allocation loop | 100 ps of setup at SS in the base | +109.2 ps at SS into the map flops and +170.2 ps into the free lists' head buffers (r27, `loop_slack.py` on the views' SPEF) | +108.6 ps at global route (run r28), reported only |
-| hold at FF | no violation | +5.9 ps at FF, +19.3 ps at SS, +14.1 ps at TT, the same in both modes, after the ECO's six clock-cell swaps for hold (r27, `signoff` slack: pass; -3.3 ps at FF before them, record 20) | +13.9 ps at FF at global route (run r28); not routed |
-| slew, capacitance, fanout | no miss at any corner | no data pin over; worst slew 295.9 ps at SS against 320 ps, worst load 19.39 fF against 23.04 fF; neither Liberty nor the SDC limits fanout (r27, `signoff` electrical: pass). Clock pins at most 41.6 ps at TT against 60 ps (r27, `signoff` clocks: pass; 71.9 ps on run r25) | not run |
+| hold at FF | no violation | +5.9 ps at FF, +19.3 ps at SS, +14.1 ps at TT, the same in both modes, after the ECO's six clock-cell swaps for hold (r27, `signoff` slack: pass; -3.3 ps at FF before them, record 20) | misses: -0.86 ps at SS on one SRAM-to-flop path in both modes (run r29, `signoff` slack: fail, pending); FF hold +5.1 ps in the finishing stage after 7 clock-cell swaps |
+| slew, capacitance, fanout | no miss at any corner | no data pin over; worst slew 295.9 ps at SS against 320 ps, worst load 19.39 fF against 23.04 fF; neither Liberty nor the SDC limits fanout (r27, `signoff` electrical: pass). Clock pins at most 41.6 ps at TT against 60 ps (r27, `signoff` clocks: pass; 71.9 ps on run r25) | misses: four pins of one net at 326.8 ps at SS against 320 ps (run r29, `signoff` electrical: fail, pending); clock pins pass (`signoff` clocks) |
 | clock tree | copy skew 100 ps, block skew 120 ps, insertion 450 ps at SS; SRAM clocks 60 ps early at FF | skew at SS 65.0 ps in `u_main`, 68.1 ps in `u_checker`, 82.5 ps over the block (pass); insertion 540.7 ps at SS (misses, open); SRAM clock lead at least 75.8 ps at FF (pass, finding B4) (r27, `scripts/clock_tree.py` on the views' SPEF) | not run |
 | port budgets | decode 500, retire 680, resolve 625, dispatch 625, flush/fault 560 ps, register port 4 ns | `signoff` sdc and constrained pass, and port registers sit within 26.1 ps of the mean clock arrival at SS (r27) | not run |
 | modes | func and shift, full scan, clock gating | 9,255 scan flops in 8 chains; scan shift through all 8 chains passes on the routed netlist, and the four-state reset run passes on it from unknown flops and from every flop at 0 and at 1 (r27, `scripts/gate_sim.sh`) | 9,813 flops (synthesis, run r28) |
